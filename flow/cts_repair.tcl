@@ -32,7 +32,7 @@ switch $phase {
     }
 }
 detailed_placement
-global_connect
+connect_supplies
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -3,9 +3,8 @@ set out [stage_dir eco]
 set phase $::env(PHASE)
 
 # Last repairs on the routed database, hold at the fast and then at the slow corner, and setup
-# at the slow one, each in a session of its own as after the tree. Only the nets whose pins
-# were added or moved lose their wires and are routed again, and a phase with nothing to
-# repair passes the database on.
+# at the slow one, each in a session of its own as after the tree, on extracted parasitics. A
+# phase with nothing to repair passes the database on.
 set corner [dict get {hold FF hold_slow SS setup SS} $phase]
 set input [dict get [list hold $build_dir/route/route.odb hold_slow $out/eco_hold.odb \
     setup $out/eco_hold_slow.odb] $phase]
@@ -33,39 +32,83 @@ if {[sta::worst_slack_cmd $check] >= [sta::time_ui_sta $margin]} {
     exit
 }
 
+# repair_timing -hold leaves some endpoints short (RSZ-0064: 735 buffers took the worst from
+# -35.9 to -15.5 ps on the first try, mostly at scan-in pins between registers of differently
+# gated branches). A delay cell goes in front of each pin still short, a round at a time.
+set hold_mend_cell BUFx2_ASAP7_75t_R
+proc mend_hold {margin} {
+    global hold_mend_cell
+    for {set round 1} {$round <= 6} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            set pin [get_full_name [get_property $path endpoint]]
+            if {[string first / $pin] < 0} continue
+            lappend pins $pin
+        }
+        utl::report "hold mend round $round: [llength $pins] pins below $margin ps"
+        if {![llength $pins]} return
+        set index 0
+        foreach pin $pins {
+            insert_buffer -buffer_cell $hold_mend_cell -load_pins [get_pins $pin] \
+                -buffer_name holdmend_${round}_$index -net_name holdmend_${round}_${index}_net
+            incr index
+        }
+    }
+    report_worst_slack -min
+}
+
 set block [ord::get_db_block]
 set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
-
-remove_fillers
-global_route -start_incremental
-switch $phase {
-    hold - hold_slow { repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal }
-    setup { repair_timing -setup -repair_tns $repair_tns_percent -skip_buffer_removal }
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} continue
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-detailed_placement
 
-# new and moved cells take their nets' wires with them
-set touched {}
+# The routed cells stay where they are: they are locked while the new cells are legalized.
+remove_fillers
+switch $phase {
+    hold - hold_slow {
+        repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+        mend_hold $hold_margin
+    }
+    setup { repair_timing -setup -repair_tns $repair_tns_percent -skip_buffer_removal -skip_gate_cloning }
+}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
-    }
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
-dict for {name net} $touched {
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+report_worst_slack -max
+report_worst_slack -min
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne
+        [list [$inst getLocation] [[$inst getMaster] getName]]} { incr changed }
+}
+utl::report "ECO $phase: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, moved or resized"
+
+# Every net is routed again from a new global route. Routing only the touched nets (incremental
+# global route, then the detailed router) was tried first: the detailed router took guides for
+# every net and routed all of them over the old wires (1.39 million violations at 90% of its first
+# pass), so the wires go and the whole block is routed again.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::report "ECO $phase: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental
-
-detailed_route -output_drc $out/drc_$phase.rpt \
-    -droute_end_iter 64 -verbose 1
+global_route -guide_file $out/eco_$phase.guide -congestion_iterations 30 \
+    -congestion_report_file $out/congestion_$phase.rpt
+detailed_route -output_drc $out/drc_$phase.rpt -droute_end_iter 64 -verbose 1
 filler_placement $fill_cells
-global_connect
+connect_supplies
 check_placement -verbose
 
 extract_parasitics -ext_model_file $rcx_rules

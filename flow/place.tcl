@@ -38,7 +38,7 @@ repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 
 detailed_placement
 check_placement -verbose
-global_connect
+connect_supplies
 
 check_supplies
 check_macros

@@ -31,7 +31,7 @@ write_db $out/routed_unfilled.odb
 # nothing to repair. The check stays to show it.
 check_antennas -report_file $out/antenna.rpt
 filler_placement $fill_cells
-global_connect
+connect_supplies
 check_placement -verbose
 
 report_stage route

@@ -6,6 +6,6 @@ read_libraries SS $place_vts
 read_db $build_dir/floorplan/floorplan.odb
 
 swap_scan_flops $scan_exclude
-global_connect
+connect_supplies
 check_supplies
 write_db $out/scan.odb

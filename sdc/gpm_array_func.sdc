@@ -65,8 +65,12 @@ set_output_delay {*}$register -min 0 [get_ports -filter "direction == output" s_
 # resets
 # rst_n and reg_rst_n are asynchronous and enter two-flop synchronizers. Each keeps a bound of
 # one core period to its first stage, and has no hold check because its edge may come at any time.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports reg_rst_n]
+# Their input delay names the clock alone, without the reference register of the port budgets:
+# the bound is on the wire and buffers from the port to the first stage, and a reference pin
+# would add the tree's insertion delay to it, which -ignore_clock_latency does not remove
+# (-342 ps on reg_rst_n after the first tree).
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

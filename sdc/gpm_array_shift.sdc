@@ -47,6 +47,8 @@ set_output_delay {*}$shift -min 0 $functional_outputs
 # rst_n and reg_rst_n are asynchronous and enter two-flop synchronizers, which run on scan_clk
 # in shift. Each keeps a bound of one core period to its first stage, and has no hold check
 # because its edge may come at any time.
-set_input_delay {*}$shift 0 [get_ports {rst_n reg_rst_n}]
+# The input delay names the clock alone, as in the functional constraints, so that the bound
+# holds the port's wire and buffers without the tree's insertion delay.
+set_input_delay -clock scan_clk 0 [get_ports {rst_n reg_rst_n}]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -74,7 +74,7 @@ proc add_delay {iterm count} {
 }
 
 # moves a pin to the input net of the buffer that drives it; 0 where no buffer drives it. A delay
-# buffer left without load goes.
+# buffer or a copy of the register port's path left without load goes.
 proc climb {iterm} {
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
@@ -82,7 +82,7 @@ proc climb {iterm} {
     set upstream [[[$driver getInst] findITerm A] getNet]
     $iterm disconnect
     $iterm connect $upstream
-    if {[llength [$net getITerms]] == 1 && [string match clkdelay_* [[$driver getInst] getName]]} {
+    if {[llength [$net getITerms]] == 1 && [regexp {^(clkdelay|clkreg_copy)_} [[$driver getInst] getName]]} {
         odb::dbInst_destroy [$driver getInst]
         odb::dbNet_destroy $net
     }
@@ -315,16 +315,38 @@ foreach original [lrange $path 0 end-1] index [lsearch -all [lrange $path 0 end-
     [$twin findITerm Y] connect $net
     set upstream $net
 }
+set reg_root_input [[[$upstream getFirstOutput] getInst] findITerm A]
+
+# The copy ends where the model register's path ends, up to a few hundred um from the register
+# port's roots. The last copy is often a small delay cell, which gave that wire 151 ps and the
+# root behind it 296 ps at SS on the first run, so strong buffers, one every trunk_repeat, carry
+# the clock from the copy's end to the roots.
+lassign [[[$upstream getFirstOutput] getInst] getLocation] from_x from_y
+lassign [$reg_free_root getLocation] to_x to_y
+set reach [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+set repeats [expr {int($reach / round($trunk_repeat * $dbu)) + 1}]
+for {set index 0} {$index < $repeats} {incr index} {
+    set share [expr {double($index) / $repeats}]
+    set repeater [place_buffer clkreg_repeat_$index [expr {$from_x + ($to_x - $from_x) * $share}] \
+        [expr {$from_y + ($to_y - $from_y) * $share}]]
+    set net [odb::dbNet_create $block clkreg_repeat_$index]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $upstream
+    [$repeater findITerm Y] connect $net
+    set upstream $net
+}
+utl::report [format "reg_clk: %d repeaters over %.0f um to its roots" $repeats [expr {double($reach) / $dbu}]]
+
 foreach root [list $reg_free_root $reg_gate_root] {
     set old [[$root findITerm A] getNet]
     [$root findITerm A] disconnect
     [$root findITerm A] connect $upstream
     prune $old
 }
-set reg_root_input [[[$upstream getFirstOutput] getInst] findITerm A]
 measure
 
-for {set step 0} {$step < 6} {incr step} {
+# one buffer of the copy climbs or one delay cell goes in a step, about 23 ps at SS
+for {set step 0} {$step < 40} {incr step} {
     set top [group_arrival [clock_registers clk]]
     set reg [group_arrival [clock_registers reg_clk]]
     set offset_ss [expr {[mean_of $reg SS] - [mean_of $top SS]}]

@@ -172,3 +172,19 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
     utl::report "reports in $reports"
 }
+
+# Supply pins of every cell onto the grid's nets. global_connect passes over cells that are
+# marked do-not-touch, such as the buffers of a hand-built clock trunk, so the mark is lifted
+# for the connection and set again after it.
+proc connect_supplies {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    global_connect
+    foreach inst $held { $inst setDoNotTouch 1 }
+    utl::report "supplies connected, [llength $held] do-not-touch cells among them"
+}
