@@ -29,6 +29,13 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# ECO_MODE=report lets the ECO stage time the routed database and pass it on unrepaired, for a
+# level whose repairs would not finish in the time at hand; the mode counts among its inputs.
+ECO_MODE ?= repair
+build/%/eco/mode: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_MODE)" | cmp -s - $@ || echo "$(ECO_MODE)" > $@
+
 # a stage's command, with its log and its run time in seconds
 define timed
 	@echo "$(1) $(notdir $(@D)) of $(2)"
@@ -78,12 +85,12 @@ build/$(1)/route/inputs.sha256: build/$(1)/cts/cts.odb flow/route.tcl sdc/$(1)_f
 build/$(1)/route/route.odb: build/$(1)/route/inputs.sha256
 	$$(call timed,openroad,$(1),DESIGN=$(1) $$(OPENROAD) flow/route.tcl)
 
-build/$(1)/eco/inputs.sha256: build/$(1)/route/route.odb flow/eco.tcl sdc/$(1)_func.sdc $$($(1)_common) FORCE
+build/$(1)/eco/inputs.sha256: build/$(1)/route/route.odb flow/eco.tcl build/$(1)/eco/mode sdc/$(1)_func.sdc $$($(1)_common) FORCE
 	$$(call hash_inputs,routing)
 build/$(1)/eco/eco_setup.odb: build/$(1)/eco/inputs.sha256
 	@echo "openroad eco of $(1)"
 	@start=$$$$(date +%s); for phase in hold hold_slow setup; do \
-		DESIGN=$(1) PHASE=$$$$phase $$(OPENROAD) flow/eco.tcl > $$(@D)/eco_$$$$phase.log 2>&1 \
+		DESIGN=$(1) PHASE=$$$$phase ECO_MODE=$$(ECO_MODE) $$(OPENROAD) flow/eco.tcl > $$(@D)/eco_$$$$phase.log 2>&1 \
 			|| { tail -n 30 $$(@D)/eco_$$$$phase.log; exit 1; }; \
 	done; echo $$$$(( $$$$(date +%s) - start )) > $$(@D)/seconds
 
@@ -169,4 +176,8 @@ runs/%_place.png: build/%/place/placed.odb scripts/layout_boxes.tcl scripts/layo
 runs/%_route.png: build/%/route/route.odb scripts/layout_boxes.tcl scripts/layout_image.py
 	DATABASE=$< BOXES=build/$*/route/boxes.txt $(OPENROAD) scripts/layout_boxes.tcl > build/$*/route/boxes.log 2>&1
 	$(PICTURE_PYTHON) scripts/layout_image.py build/$*/route/boxes.txt $@ > runs/$*_route.legend
+runs/gpm_array_final.png: export STRAP_LAYERS = none
+runs/%_final.png: build/%/final/final.odb scripts/layout_boxes.tcl scripts/layout_image.py
+	DATABASE=$< BOXES=build/$*/final/boxes.txt $(OPENROAD) scripts/layout_boxes.tcl > build/$*/final/boxes.log 2>&1
+	$(PICTURE_PYTHON) scripts/layout_image.py build/$*/final/boxes.txt $@ > runs/$*_final.legend
 .PHONY: pictures

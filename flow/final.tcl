@@ -3,16 +3,18 @@ set out [stage_dir final]
 
 read_libraries {SS FF} $place_vts
 read_db $build_dir/eco/eco_setup.odb
-set ::clock_tree_built 1
-read_constraints sdc/${design}_func.sdc
 source $rc_script
 
 source flow/$design/eco.tcl
 
+# The constraints follow the parasitics, as in sign-off, since they pick the reference register
+# of the port budgets by its arrival.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/$design.spef
 read_spef $out/$design.spef
+set ::clock_tree_built 1
+read_constraints sdc/${design}_func.sdc
 report_stage final
 check_constraints
 check_supplies

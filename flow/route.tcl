@@ -16,8 +16,10 @@ set ::env(MAX_ROUTING_LAYER) [lindex $signal_layers 1]
 set ::env(MIN_CLK_ROUTING_LAYER) [lindex $clock_layers 0]
 source $fastroute_script
 
+# A level may add options of its own to the global route (route_global_options).
+if {![info exists route_global_options]} { set route_global_options {} }
 global_route -guide_file $out/route.guide -congestion_iterations 30 \
-    -congestion_report_file $out/congestion.rpt
+    -congestion_report_file $out/congestion.rpt {*}$route_global_options
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $repair_tns_percent -skip_buffer_removal
 detailed_placement

@@ -5,10 +5,10 @@ set out [stage_dir final]
 # One corner a session: with several loaded, every view gets the slow clock-to-output.
 read_libraries $corner $place_vts
 read_db $out/final.odb
+read_spef $out/$design.spef
 set ::clock_tree_built 1
 # the constraints then leave the clock pin undriven, which the level above drives itself
 set ::timing_model 1
 read_constraints sdc/${design}_func.sdc
-read_spef $out/$design.spef
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
