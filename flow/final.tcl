@@ -38,6 +38,9 @@ regsub {<lef-files>[^<]*</lef-files>} $tech $entries tech
 set channel [open $out/stream.lyt w]
 puts $channel $tech
 close $channel
+# The kit's SRAM abstract has no layout, so its cells stay empty in the stream; the stream
+# script reads that allowance from the environment only.
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 set gds_files [concat [lmap vt [dict keys $vt_suffix] { cell_gds $vt }] [block_views gds]]
 exec klayout -zz -rd design_name=$top -rd in_def=$out/$design.def -rd in_files=[join $gds_files] \
     -rd tech_file=$out/stream.lyt -rd layer_map= -rd seal_file= -rd out_file=$out/final.gds \

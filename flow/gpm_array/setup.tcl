@@ -55,8 +55,7 @@ foreach suffix {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$suffix }
 }
 set route_layer_adjustment 0.25
-# The broadcast bus crosses up to 550 um from its launch registers to the end tiles. Layer
-# assignment that weighs resistance moved it up to the thicker layers: from the same tree
-# database, the worst setup slack at SS on global-route parasitics, before repair, was -428.2 ps
-# without it and -87.1 ps with it.
+# The broadcast bus crosses the tile row from its launch registers to the end tiles. From the
+# same tree database, the worst setup slack at SS on global-route parasitics, before repair, was
+# -428.2 ps with the stock layer assignment and -87.1 ps with the one that weighs resistance.
 set route_global_options {-resistance_aware}
