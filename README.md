@@ -6,7 +6,7 @@
 
 The picture is the final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The block is not signed off.** Both levels now reach final databases and GDS, and `signoff run` has judged both: the tile ends in SIGNOFF FAIL on routing, drc, lvs, slack and electrical, and the top's run had failed slack, electrical, clocks, lvs, macros and parasitics, and could not run the checks that read its netlist, when this landing was made. The figures below are from commit `cf2ea1d` (flow) with the runs named, all taken on the build of that flow; the SRAM's view is typical only, so every SRAM-related timing figure is an estimate.
+**The block is not signed off.** Both levels now reach final databases and GDS, and `signoff run` has judged both: the tile ends in SIGNOFF FAIL on routing, drc, lvs, slack and electrical, and the top's run had failed slack, electrical, clocks, lvs, macros and parasitics, and could not run the checks that read its netlist, when this landing was made. The figures below are from commit `085bd50` and the runs named (the tile stage by stage through commits `b047032` to `085bd50`, whose later changes leave its results as they were; the top from `085bd50`); the SRAM's view is typical only, so every SRAM-related timing figure is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
