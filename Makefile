@@ -20,7 +20,7 @@ TOOLS := $(shell yosys -V) openroad $(shell openroad -version 2>/dev/null | head
 # A stage runs again when the hash of its inputs changes, never for a newer date alone.
 # The hash file is rewritten only when its content differs. Of the level's settings, a stage
 # counts only its own section and those of the stages before it.
-SECTIONS := synthesis|floorplan|scan|placement|clock tree|routing|final
+SECTIONS := synthesis|floorplan|scan|placement|clock tree|routing|eco|final
 define hash_inputs
 	@mkdir -p $(@D)
 	@{ echo "$(TOOLS)"; sha256sum $(filter-out FORCE %/setup.tcl,$^); \
@@ -30,11 +30,13 @@ define hash_inputs
 endef
 
 # ECO_MODE=report lets the ECO stage time the routed database and pass it on unrepaired, for a
-# level whose repairs would not finish in the time at hand; the mode counts among its inputs.
+# level whose repairs would not finish in the time at hand; ECO_MODE_LEVEL (ECO_MODE_gpm_array)
+# sets it for one level. The mode counts among the stage's inputs.
 ECO_MODE ?= repair
+eco_mode = $(or $(ECO_MODE_$(1)),$(ECO_MODE))
 build/%/eco/mode: FORCE
 	@mkdir -p $(@D)
-	@echo "$(ECO_MODE)" | cmp -s - $@ || echo "$(ECO_MODE)" > $@
+	@echo "$(call eco_mode,$*)" | cmp -s - $@ || echo "$(call eco_mode,$*)" > $@
 
 # a stage's command, with its log and its run time in seconds
 define timed
@@ -85,16 +87,22 @@ build/$(1)/route/inputs.sha256: build/$(1)/cts/cts.odb flow/route.tcl sdc/$(1)_f
 build/$(1)/route/route.odb: build/$(1)/route/inputs.sha256
 	$$(call timed,openroad,$(1),DESIGN=$(1) $$(OPENROAD) flow/route.tcl)
 
-build/$(1)/eco/inputs.sha256: build/$(1)/route/route.odb flow/eco.tcl build/$(1)/eco/mode sdc/$(1)_func.sdc $$($(1)_common) FORCE
-	$$(call hash_inputs,routing)
-build/$(1)/eco/eco_setup.odb: build/$(1)/eco/inputs.sha256
+build/$(1)/eco/inputs.sha256: build/$(1)/route/route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl build/$(1)/eco/mode sdc/$(1)_func.sdc $$($(1)_common) FORCE
+	$$(call hash_inputs,eco)
+build/$(1)/eco/eco.odb: build/$(1)/eco/inputs.sha256
 	@echo "openroad eco of $(1)"
-	@start=$$$$(date +%s); for phase in hold hold_slow setup; do \
-		DESIGN=$(1) PHASE=$$$$phase ECO_MODE=$$(ECO_MODE) $$(OPENROAD) flow/eco.tcl > $$(@D)/eco_$$$$phase.log 2>&1 \
+	@start=$$$$(date +%s); \
+	DESIGN=$(1) $$(OPENROAD) flow/eco_extract.tcl > $$(@D)/extract.log 2>&1 \
+		|| { tail -n 30 $$(@D)/extract.log; exit 1; }; \
+	for phase in hold hold_slow setup; do \
+		DESIGN=$(1) PHASE=$$$$phase ECO_MODE=$$(call eco_mode,$(1)) $$(OPENROAD) flow/eco.tcl > $$(@D)/eco_$$$$phase.log 2>&1 \
 			|| { tail -n 30 $$(@D)/eco_$$$$phase.log; exit 1; }; \
-	done; echo $$$$(( $$$$(date +%s) - start )) > $$(@D)/seconds
+	done; \
+	DESIGN=$(1) $$(OPENROAD) flow/eco_route.tcl > $$(@D)/eco_route.log 2>&1 \
+		|| { tail -n 30 $$(@D)/eco_route.log; exit 1; }; \
+	echo $$$$(( $$$$(date +%s) - start )) > $$(@D)/seconds
 
-build/$(1)/final/inputs.sha256: build/$(1)/eco/eco_setup.odb flow/final.tcl flow/views.tcl flow/$(1)/eco.tcl sdc/$(1)_func.sdc $$($(1)_common) FORCE
+build/$(1)/final/inputs.sha256: build/$(1)/eco/eco.odb flow/final.tcl flow/views.tcl flow/$(1)/eco.tcl sdc/$(1)_func.sdc $$($(1)_common) FORCE
 	$$(call hash_inputs,final)
 build/$(1)/final/final.odb: build/$(1)/final/inputs.sha256
 	$$(call timed,openroad,$(1),DESIGN=$(1) $$(OPENROAD) flow/final.tcl)
@@ -109,7 +117,7 @@ $(2)-scan: build/$(1)/scan/scan.odb
 $(2)-place: build/$(1)/place/placed.odb
 $(2)-cts: build/$(1)/cts/cts.odb
 $(2)-route: build/$(1)/route/route.odb
-$(2)-eco: build/$(1)/eco/eco_setup.odb
+$(2)-eco: build/$(1)/eco/eco.odb
 $(2)-final: build/$(1)/final/final.odb
 $(2): $(2)-final
 clean-$(2):
@@ -125,8 +133,11 @@ $(eval $(call level_rules,gpm_tile,tile))
 ifdef BLOCK_VIEWS
 gpm_array_blocks := $(BLOCK_VIEWS)/gpm_tile.lef $(wildcard $(BLOCK_VIEWS)/gpm_tile_*.lib)
 else
-gpm_array_blocks := build/gpm_tile/final/final.odb
+gpm_array_blocks := build/gpm_tile/final/gpm_tile.lef
 endif
+# the tile's views come with its final database
+build/gpm_tile/final/gpm_tile.lef build/gpm_tile/final/final.gds \
+	$(foreach corner,SS TT FF,build/gpm_tile/final/gpm_tile_$(corner).lib): build/gpm_tile/final/final.odb ;
 ifneq ($(wildcard flow/gpm_array/gpm_array.mk),)
 include flow/gpm_array/gpm_array.mk
 else

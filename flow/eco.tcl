@@ -2,9 +2,11 @@ source flow/lib/common.tcl
 set out [stage_dir eco]
 set phase $::env(PHASE)
 
-# Last repairs on the routed database, hold at the fast and then at the slow corner, and setup
-# at the slow one, each in a session of its own as after the tree, on extracted parasitics. A
-# phase with nothing to repair passes the database on.
+# Last repairs on the routed database: hold at the fast and then at the slow corner, then
+# setup and the electrical limits at the slow one, each in a session of its own that reads the
+# one before, on the parasitics that flow/eco_extract.tcl wrote from the routed database. The
+# nets that a phase touches are listed for flow/eco_route.tcl, which routes them once at the end.
+# Nets that an earlier phase changed have no parasitics in a later one and count without wire.
 set corner [dict get {hold FF hold_slow SS setup SS} $phase]
 set input [dict get [list hold $build_dir/route/route.odb hold_slow $out/eco_hold.odb \
     setup $out/eco_hold_slow.odb] $phase]
@@ -12,29 +14,40 @@ read_libraries $corner $place_vts
 read_db $input
 source $rc_script
 set_dont_use $dont_use
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set ::env(MIN_ROUTING_LAYER) [lindex $signal_layers 0]
-set ::env(MAX_ROUTING_LAYER) [lindex $signal_layers 1]
-set ::env(MIN_CLK_ROUTING_LAYER) [lindex $clock_layers 0]
-source $fastroute_script
 
-# The constraints are read after extraction, as sign-off reads them: the reference register of
-# the port budgets is the one nearest the mean arrival with the parasitics loaded at that time.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+# The constraints are read after the parasitics, as sign-off reads them: the reference register
+# of the port budgets is the one nearest the mean arrival with the parasitics loaded at that time.
+read_spef $out/route.spef
 set ::clock_tree_built 1
 read_constraints sdc/${design}_func.sdc
 report_worst_slack -max
 report_worst_slack -min
+# slew, capacitance and fanout misses, counted with the constraints' case analysis in place, as
+# sign-off counts them
+proc electrical_violations {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    return [regexp -all {VIOLATED} [utl::teeStringEnd]]
+}
+proc write_touched {names} {
+    global out phase
+    set channel [open $out/touched_$phase.txt w]
+    foreach name $names { puts $channel $name }
+    close $channel
+}
 set check [expr {$phase eq "setup" ? "max" : "min"}]
 set margin [expr {$phase eq "setup" ? 0 : $hold_margin / 2.0}]
-if {[sta::worst_slack_cmd $check] >= [sta::time_ui_sta $margin]} {
+set electrical [expr {$phase eq "setup" ? [electrical_violations] : 0}]
+utl::report "ECO $phase: $electrical electrical violations"
+if {[sta::worst_slack_cmd $check] >= [sta::time_ui_sta $margin] && $electrical == 0} {
     utl::report "ECO $phase: nothing to repair"
+    write_touched {}
     write_db $out/eco_$phase.odb
     exit
 }
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "report"} {
     utl::report "ECO $phase: NOT REPAIRED, ECO_MODE=report passes the database on with the slack above"
+    write_touched {}
     write_db $out/eco_$phase.odb
     exit
 }
@@ -45,9 +58,8 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "report"} {
 # extraction after routing read -35.9 ps again at the same port and scan-in pins, so its own
 # figures are not trusted here.
 set hold_mend_cell BUFx2_ASAP7_75t_R
-set eco_layer_adjustment 0.18
 proc mend_hold {margin} {
-    global hold_mend_cell
+    global hold_mend_cell phase
     for {set round 1} {$round <= 8} {incr round} {
         set pins {}
         foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -61,7 +73,7 @@ proc mend_hold {margin} {
         set index 0
         foreach pin $pins {
             insert_buffer -buffer_cell $hold_mend_cell -load_pins [get_pins $pin] \
-                -buffer_name holdmend_${round}_$index -net_name holdmend_${round}_${index}_net
+                -buffer_name ${phase}_mend_${round}_$index -net_name ${phase}_mend_${round}_${index}_net
             incr index
         }
     }
@@ -75,11 +87,25 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+if {![info exists eco_hold_margin]} { set eco_hold_margin [dict create hold $hold_margin hold_slow $hold_margin] }
+
 # The routed cells stay where they are: they are locked while the new cells are legalized.
 remove_fillers
 switch $phase {
-    hold - hold_slow { mend_hold $hold_margin }
-    setup { repair_timing -setup -repair_tns $repair_tns_percent -skip_buffer_removal -skip_gate_cloning }
+    hold - hold_slow { mend_hold [dict get $eco_hold_margin $phase] }
+    setup {
+        if {[sta::worst_slack_cmd max] < 0} {
+            repair_timing -setup -repair_tns $repair_tns_percent -skip_buffer_removal -skip_gate_cloning
+        }
+        # The resizer leaves nets under case analysis alone, and sign-off counts their slew too
+        # (scan_en reached clock gates' test enables at 1.6 ns on the routed top), so the held
+        # ports are released for the electrical repair. Nets that the repair changes have no
+        # extracted parasitics here, hence the margins.
+        if {$electrical} {
+            dict for {port value} [held_ports] { unset_case_analysis [get_ports $port] }
+            repair_design -slew_margin 20 -cap_margin 20
+        }
+    }
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -94,35 +120,21 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 report_worst_slack -max
 report_worst_slack -min
 
+# the nets of every cell that is new, moved or resized lose their wires
 set changed 0
+set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne
-        [list [$inst getLocation] [[$inst getMaster] getName]]} { incr changed }
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
 }
-utl::report "ECO $phase: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, moved or resized"
+utl::report "ECO $phase: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, moved or resized, [dict size $touched] nets to route again"
 
-# Every net is routed again from a new global route. Routing only the touched nets (incremental
-# global route, then the detailed router) was tried first: the detailed router took guides for
-# every net and routed all of them over the old wires (1.39 million violations at 90% of its first
-# pass), so the wires go and the whole block is routed again.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-# With 1,589 delay cells more, the global route at the kit's adjustment of 25% ended congested
-# (GRT-0116), and the router itself advised 18%.
-set_global_routing_layer_adjustment [join $signal_layers -] $eco_layer_adjustment
-global_route -guide_file $out/eco_$phase.guide -congestion_iterations 30 \
-    -congestion_report_file $out/congestion_$phase.rpt -allow_congestion
-detailed_route -output_drc $out/drc_$phase.rpt -droute_end_iter 64 -verbose 1
-filler_placement $fill_cells
-connect_supplies
-check_placement -verbose
-
-extract_parasitics -ext_model_file $rcx_rules
-report_worst_slack -max
-report_worst_slack -min
-check_supplies
+write_touched [dict keys $touched]
 write_db $out/eco_$phase.odb

@@ -2,25 +2,16 @@ source flow/lib/common.tcl
 set out [stage_dir final]
 
 read_libraries {SS FF} $place_vts
-read_db $build_dir/eco/eco_setup.odb
+read_db $build_dir/eco/eco.odb
 source $rc_script
 
 source flow/$design/eco.tcl
 
-# The constraints follow the parasitics, as in sign-off, since they pick the reference register
-# of the port budgets by its arrival.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
-set ::clock_tree_built 1
-read_constraints sdc/${design}_func.sdc
-report_stage final
-check_constraints
+# The database and its views are written before extraction: extract_parasitics reorders every
+# net's wire in memory, and layout written after it reads as shorts and min-area misses.
 check_supplies
 check_macros
 check_slvt_share
-
 write_db $out/final.odb
 write_verilog $out/$design.v
 write_def $out/$design.def
@@ -45,3 +36,14 @@ set gds_files [concat [lmap vt [dict keys $vt_suffix] { cell_gds $vt }] [block_v
 exec klayout -zz -rd design_name=$top -rd in_def=$out/$design.def -rd in_files=[join $gds_files] \
     -rd tech_file=$out/stream.lyt -rd layer_map= -rd seal_file= -rd out_file=$out/final.gds \
     -rd allow_empty=fakeram.* -r $stream_script >@ stdout 2>@ stderr
+
+# The constraints follow the parasitics, as in sign-off, since they pick the reference register
+# of the port budgets by its arrival.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/$design.spef
+read_spef $out/$design.spef
+set ::clock_tree_built 1
+read_constraints sdc/${design}_func.sdc
+report_stage final
+check_constraints

@@ -22,6 +22,15 @@ global_route -guide_file $out/route.guide -congestion_iterations 30 \
     -congestion_report_file $out/congestion.rpt {*}$route_global_options
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $repair_tns_percent -skip_buffer_removal
+# A level may repair slew and capacitance here on the global route's parasitics, with the held
+# ports released (route_repair_design), since the resizer leaves nets under case analysis alone
+# and sign-off counts their slew too. Timing in this session is read before the release; the
+# route stage's report after it leaves gated registers without arrivals and is not used.
+if {[info exists route_repair_design] && $route_repair_design} {
+    report_worst_slack -max
+    dict for {port value} [held_ports] { unset_case_analysis [get_ports $port] }
+    repair_design
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

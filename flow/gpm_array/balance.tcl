@@ -63,7 +63,7 @@ proc add_delay {iterm count} {
         set buffer [odb::dbInst_create $block $delay_master $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         set upstream [$iterm getNet]
         $iterm disconnect
@@ -309,7 +309,7 @@ foreach original [lrange $path 0 end-1] index [lsearch -all [lrange $path 0 end-
     set twin [odb::dbInst_create $block [$original getMaster] clkreg_copy_$index]
     $twin setLocation [expr {$original_x + round(2 * $dbu)}] $original_y
     $twin setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clkreg_copy_$index]
+    set net [odb::dbNet_create $block clkreg_copy_${index}_net]
     $net setSigType CLOCK
     [$twin findITerm A] connect $upstream
     [$twin findITerm Y] connect $net
@@ -329,7 +329,7 @@ for {set index 0} {$index < $repeats} {incr index} {
     set share [expr {double($index) / $repeats}]
     set repeater [place_buffer clkreg_repeat_$index [expr {$from_x + ($to_x - $from_x) * $share}] \
         [expr {$from_y + ($to_y - $from_y) * $share}]]
-    set net [odb::dbNet_create $block clkreg_repeat_$index]
+    set net [odb::dbNet_create $block clkreg_repeat_${index}_net]
     $net setSigType CLOCK
     [$repeater findITerm A] connect $upstream
     [$repeater findITerm Y] connect $net
@@ -381,7 +381,7 @@ foreach sram $srams index [lsearch -all $srams *] {
         if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
     }
     set buffer [place_buffer clksram_$index $x $y $sram_master]
-    set sram_net [odb::dbNet_create $block clksram_$index]
+    set sram_net [odb::dbNet_create $block clksram_${index}_net]
     $sram_net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $sram_net

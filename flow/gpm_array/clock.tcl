@@ -49,7 +49,7 @@ proc trunk_branch {pins name y} {
         set y [expr {[$tile_bottom yMin] - round(2 * $macro_halo * $dbu)}]
     }
     set buffer [place_buffer clktrunk_$name $x $y]
-    set net [odb::dbNet_create $block clktrunk_$name]
+    set net [odb::dbNet_create $block clktrunk_${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     if {[llength $pins] == 1} {
@@ -62,7 +62,7 @@ proc trunk_branch {pins name y} {
             set child_x [lindex [centre [$child findITerm A]] 0]
             if {abs($child_x - $x) > round($trunk_repeat * $dbu)} {
                 set repeater [place_buffer clktrunk_${name}_${side}_repeat [expr {($x + $child_x) / 2}] $trunk_y]
-                set repeat_net [odb::dbNet_create $block clktrunk_${name}_${side}_repeat]
+                set repeat_net [odb::dbNet_create $block clktrunk_${name}_${side}_repeat_net]
                 $repeat_net setSigType CLOCK
                 [$repeater findITerm A] connect $net
                 [$repeater findITerm Y] connect $repeat_net
@@ -85,7 +85,7 @@ set port_x [expr {([$port xMin] + [$port xMax]) / 2}]
 set port_y [expr {[[$block getCoreArea] yMin] + round(4 * $row_height * $dbu)}]
 $mux setLocation $port_x $port_y
 set source [place_buffer clktrunk_source $port_x [expr {$port_y + round(2 * $row_height * $dbu)}]]
-set source_net [odb::dbNet_create $block clktrunk_source]
+set source_net [odb::dbNet_create $block clktrunk_source_net]
 $source_net setSigType CLOCK
 [$source findITerm Y] connect $source_net
 [$centre_buffer findITerm A] connect $source_net
@@ -112,13 +112,13 @@ set dummy [place_buffer clktrunk_dummy $x [expr {$y - round(4 * $row_height * $d
 
 # The tree builder moves and clones the driver of each net it builds on, so a second buffer stands
 # between the tap and the register tree to keep that off the trunk.
-set tap_net [odb::dbNet_create $block clktrunk_tap]
+set tap_net [odb::dbNet_create $block clktrunk_tap_net]
 $tap_net setSigType CLOCK
 [$tap findITerm Y] connect $tap_net
 lassign [centre [$tap findITerm Y]] x y
 set register_root [place_buffer clktrunk_register $x [expr {$y - round(2 * $row_height * $dbu)}]]
 [$register_root findITerm A] connect $tap_net
-set register_clock [odb::dbNet_create $block clktrunk_registers]
+set register_clock [odb::dbNet_create $block clktrunk_registers_net]
 $register_clock setSigType CLOCK
 [$register_root findITerm Y] connect $register_clock
 foreach iterm [$core_clock getITerms] {
@@ -149,7 +149,7 @@ dict for {place sinks} $free_sinks {
     }
     set name clktrunk_free_$place
     set free_root [place_buffer $name [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-    set free_clock [odb::dbNet_create $block $name]
+    set free_clock [odb::dbNet_create $block ${name}_net]
     $free_clock setSigType CLOCK
     [$free_root findITerm Y] connect $free_clock
     foreach iterm $sinks {
@@ -181,7 +181,7 @@ set upstream $reg_clock
 foreach twin $reg_path index [lsearch -all $reg_path *] {
     lassign [$twin getLocation] twin_x twin_y
     set buffer [place_buffer clkreg_$index [expr {$twin_x + round(2 * $dbu)}] $twin_y]
-    set net [odb::dbNet_create $block clkreg_$index]
+    set net [odb::dbNet_create $block clkreg_${index}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $upstream
     [$buffer findITerm Y] connect $net
@@ -194,12 +194,12 @@ set reg_registers $upstream
 lassign [$register_root getLocation] x y
 set y [expr {$y - round(2 * $row_height * $dbu)}]
 set reg_free_root [place_buffer clkreg_free [expr {$x + round(2 * $dbu)}] $y]
-set reg_free [odb::dbNet_create $block clkreg_free]
+set reg_free [odb::dbNet_create $block clkreg_free_net]
 $reg_free setSigType CLOCK
 [$reg_free_root findITerm A] connect $reg_registers
 [$reg_free_root findITerm Y] connect $reg_free
 set reg_gate_root [place_buffer clkreg_gate [expr {$x + round(4 * $dbu)}] $y]
-set reg_gate [odb::dbNet_create $block clkreg_gate]
+set reg_gate [odb::dbNet_create $block clkreg_gate_net]
 $reg_gate setSigType CLOCK
 [$reg_gate_root findITerm A] connect $reg_registers
 [$reg_gate_root findITerm Y] connect $reg_gate

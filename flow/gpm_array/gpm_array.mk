@@ -1,15 +1,17 @@
 # The top runs the same stages as the tile. Its floorplan also sources the grid script, and the
 # grid it builds gives the bump feed points that sign-off reads.
-# The floorplan takes the tile's outline and pins only. Its timing views count from placement on,
-# so that new views start the top again at placement.
+# The floorplan takes the tile's outline and pins only (its abstract LEF). Its timing views count
+# from placement on, so that new views start the top again at placement, and its layout counts
+# at the final stage.
 ifdef BLOCK_VIEWS
 gpm_array_blocks := $(BLOCK_VIEWS)/gpm_tile.lef
 gpm_array_timing := $(wildcard $(BLOCK_VIEWS)/gpm_tile_*.lib)
 else
-gpm_array_timing := $(gpm_array_blocks)
+gpm_array_timing := $(foreach corner,SS TT FF,build/gpm_tile/final/gpm_tile_$(corner).lib)
+build/gpm_array/final/inputs.sha256: build/gpm_tile/final/final.gds
 endif
 $(eval $(call level_rules,gpm_array,array))
-$(foreach stage,place cts route final,build/gpm_array/$(stage)/inputs.sha256): $(gpm_array_timing)
+$(foreach stage,place cts route eco final,build/gpm_array/$(stage)/inputs.sha256): $(gpm_array_timing)
 
 build/gpm_array/floorplan/inputs.sha256: flow/gpm_array/pdn.tcl
 build/gpm_array/cts/inputs.sha256: flow/gpm_array/balance.tcl

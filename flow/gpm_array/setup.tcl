@@ -59,3 +59,9 @@ set route_layer_adjustment 0.25
 # same tree database, the worst setup slack at SS on global-route parasitics, before repair, was
 # -428.2 ps with the stock layer assignment and -87.1 ps with the one that weighs resistance.
 set route_global_options {-resistance_aware}
+# On the routed top, sign-off read slew up to 1.6 ns at the test enables of cloned clock gates
+# (scan_en, held by case analysis in the flow) and up to 0.65 ns at long scan-in and data nets,
+# none of which the placement stage's repair saw: slew is repaired again at global route.
+set route_repair_design 1
+# eco
+# the ECO mends hold to hold_margin at both corners

@@ -50,3 +50,7 @@ foreach suffix {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$suffix }
 }
 set route_layer_adjustment 0.25
+# eco
+# The ECO mends hold at the fast corner to 10 ps: at 5 ps, the block routed again read -5.8 ps
+# on the flow's extraction and -8.8 ps in sign-off, at scan-in pins.
+set eco_hold_margin [dict create hold 10 hold_slow 5]
