@@ -302,66 +302,94 @@ while {1} {
     set path [linsert $path 0 [$driver getInst]]
     set iterm [[$driver getInst] findITerm A]
 }
-utl::report "reg_clk copies the [llength $path] buffers above $model"
-set upstream $reg_clock
-foreach original [lrange $path 0 end-1] index [lsearch -all [lrange $path 0 end-1] *] {
-    lassign [$original getLocation] original_x original_y
-    set twin [odb::dbInst_create $block [$original getMaster] clkreg_copy_$index]
-    $twin setLocation [expr {$original_x + round(2 * $dbu)}] $original_y
-    $twin setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clkreg_copy_${index}_net]
-    $net setSigType CLOCK
-    [$twin findITerm A] connect $upstream
-    [$twin findITerm Y] connect $net
-    set upstream $net
-}
-set reg_root_input [[[$upstream getFirstOutput] getInst] findITerm A]
+utl::report "the model path of reg_clk has [llength $path] buffers above $model"
 
-# The copy ends where the model register's path ends, up to a few hundred um from the register
-# port's roots. The last copy is often a small delay cell, which gave that wire 151 ps and the
-# root behind it 296 ps at SS on the first run, so strong buffers, one every trunk_repeat, carry
-# the clock from the copy's end to the roots.
-lassign [[[$upstream getFirstOutput] getInst] getLocation] from_x from_y
-lassign [$reg_free_root getLocation] to_x to_y
-set reach [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-set repeats [expr {int($reach / round($trunk_repeat * $dbu)) + 1}]
-for {set index 0} {$index < $repeats} {incr index} {
-    set share [expr {double($index) / $repeats}]
-    set repeater [place_buffer clkreg_repeat_$index [expr {$from_x + ($to_x - $from_x) * $share}] \
-        [expr {$from_y + ($to_y - $from_y) * $share}]]
-    set net [odb::dbNet_create $block clkreg_repeat_${index}_net]
-    $net setSigType CLOCK
-    [$repeater findITerm A] connect $upstream
-    [$repeater findITerm Y] connect $net
-    set upstream $net
+# The copy takes the first count buffers of the model's path, then strong buffers, one every
+# trunk_repeat, carry the clock from the copy's end to the roots. The copy's buffers stand
+# along the trunk, so a copy cut short in the middle would leave a long wire undriven: the count
+# is searched instead, each copy built anew. Climbing the copy one buffer at a time (the first
+# way) left the register port's roots 474 ps late with the whole copy and, past the middle,
+# later again (+100.8, +151.1, +262.6, +806.5 ps at SS).
+set reg_roots [list $reg_free_root $reg_gate_root]
+proc build_reg_path {count} {
+    global block path reg_clock reg_roots reg_free_root trunk_repeat dbu
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkreg_(copy|repeat)_} [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+    set upstream $reg_clock
+    for {set index 0} {$index < $count} {incr index} {
+        set original [lindex $path $index]
+        lassign [$original getLocation] original_x original_y
+        set twin [odb::dbInst_create $block [$original getMaster] clkreg_copy_$index]
+        $twin setLocation [expr {$original_x + round(2 * $dbu)}] $original_y
+        $twin setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clkreg_copy_${index}_net]
+        $net setSigType CLOCK
+        [$twin findITerm A] connect $upstream
+        [$twin findITerm Y] connect $net
+        set upstream $net
+    }
+    set driver [$upstream getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] from_x from_y
+    } else {
+        lassign [[lindex [$upstream getBTerms] 0] getFirstPinLocation] found from_x from_y
+    }
+    lassign [$reg_free_root getLocation] to_x to_y
+    set reach [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set repeats [expr {int($reach / round($trunk_repeat * $dbu)) + 1}]
+    for {set index 0} {$index < $repeats} {incr index} {
+        set share [expr {double($index) / $repeats}]
+        set repeater [place_buffer clkreg_repeat_$index [expr {$from_x + ($to_x - $from_x) * $share}] \
+            [expr {$from_y + ($to_y - $from_y) * $share}]]
+        set net [odb::dbNet_create $block clkreg_repeat_${index}_net]
+        $net setSigType CLOCK
+        [$repeater findITerm A] connect $upstream
+        [$repeater findITerm Y] connect $net
+        set upstream $net
+    }
+    foreach root $reg_roots {
+        set old [[$root findITerm A] getNet]
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $upstream
+        if {$old ne "NULL" && $old ne $upstream} { prune $old }
+    }
+    return $repeats
 }
-utl::report [format "reg_clk: %d repeaters over %.0f um to its roots" $repeats [expr {double($reach) / $dbu}]]
-
-foreach root [list $reg_free_root $reg_gate_root] {
-    set old [[$root findITerm A] getNet]
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $upstream
-    prune $old
-}
-measure
-
-# one buffer of the copy climbs or one delay cell goes in a step, about 23 ps at SS
-for {set step 0} {$step < 40} {incr step} {
+proc reg_offsets {} {
+    measure
     set top [group_arrival [clock_registers clk]]
     set reg [group_arrival [clock_registers reg_clk]]
-    set offset_ss [expr {[mean_of $reg SS] - [mean_of $top SS]}]
-    set offset_ff [expr {[mean_of $reg FF] - [mean_of $top FF]}]
-    utl::report [format "reg_clk registers against clk registers: %+.1f ps at SS, %+.1f ps at FF" $offset_ss $offset_ff]
-    if {min($offset_ss, $offset_ff) > $arrival_window / 3} {
-        if {![climb $reg_root_input]} break
-        measure
-        continue
-    }
-    set count [delay_count $offset_ss $offset_ff $step_ss $step_ff]
-    if {$count == 0} break
-    add_delay $reg_root_input $count
-    measure
+    return [list [expr {[mean_of $reg SS] - [mean_of $top SS]}] [expr {[mean_of $reg FF] - [mean_of $top FF]}]]
 }
+set best_count -1
+for {set count [expr {[llength $path] - 1}]} {$count >= 0} {incr count -1} {
+    set repeats [build_reg_path $count]
+    lassign [reg_offsets] offset_ss offset_ff
+    utl::report [format "reg_clk with %d copied buffers and %d repeaters: %+.1f ps at SS, %+.1f ps at FF" \
+        $count $repeats $offset_ss $offset_ff]
+    set error [expr {max(abs($offset_ss), abs($offset_ff))}]
+    # delay cells can make up for an early clock, not a late one
+    if {min($offset_ss, $offset_ff) < 0} {
+        set error [expr {max(abs($offset_ss + [delay_count $offset_ss $offset_ff $step_ss $step_ff] * $step_ss), \
+            abs($offset_ff + [delay_count $offset_ss $offset_ff $step_ss $step_ff] * $step_ff))}]
+    }
+    if {$best_count < 0 || $error < $best_error} { set best_count $count; set best_error $error }
+    if {max($offset_ss, $offset_ff) < -$arrival_window} break
+}
+build_reg_path $best_count
+lassign [reg_offsets] offset_ss offset_ff
+set count [delay_count $offset_ss $offset_ff $step_ss $step_ff]
+if {$count > 0} {
+    add_delay [$reg_free_root findITerm A] $count
+    add_delay [$reg_gate_root findITerm A] $count
+    lassign [reg_offsets] offset_ss offset_ff
+}
+utl::report [format "reg_clk: %d copied buffers, %d delay cells, %+.1f ps at SS, %+.1f ps at FF" \
+    $best_count $count $offset_ss $offset_ff]
 
 # SRAMs
 # Each SRAM gets a buffer of its own beside its clock pin, in parallel with the nearest
