@@ -89,18 +89,24 @@ build/$(1)/route/route.odb: build/$(1)/route/inputs.sha256
 
 build/$(1)/eco/inputs.sha256: build/$(1)/route/route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl build/$(1)/eco/mode sdc/$(1)_func.sdc $$($(1)_common) FORCE
 	$$(call hash_inputs,eco)
+# Two rounds: the second repairs what the first left, on parasitics extracted from the first's
+# route, and passes the database on unrouted when nothing is left. A round that changed nothing
+# ends the stage.
 build/$(1)/eco/eco.odb: build/$(1)/eco/inputs.sha256
 	@echo "openroad eco of $(1)"
-	@start=$$$$(date +%s); \
-	DESIGN=$(1) $$(OPENROAD) flow/eco_extract.tcl > $$(@D)/extract.log 2>&1 \
-		|| { tail -n 30 $$(@D)/extract.log; exit 1; }; \
-	for phase in hold hold_slow setup; do \
-		DESIGN=$(1) PHASE=$$$$phase ECO_MODE=$$(call eco_mode,$(1)) $$(OPENROAD) flow/eco.tcl > $$(@D)/eco_$$$$phase.log 2>&1 \
-			|| { tail -n 30 $$(@D)/eco_$$$$phase.log; exit 1; }; \
-	done; \
-	DESIGN=$(1) $$(OPENROAD) flow/eco_route.tcl > $$(@D)/eco_route.log 2>&1 \
-		|| { tail -n 30 $$(@D)/eco_route.log; exit 1; }; \
-	echo $$$$(( $$$$(date +%s) - start )) > $$(@D)/seconds
+	@start=$$$$(date +%s); input=build/$(1)/route/route.odb; for round in 1 2; do \
+		DESIGN=$(1) ECO_INPUT=$$$$input $$(OPENROAD) flow/eco_extract.tcl > $$(@D)/extract_$$$$round.log 2>&1 \
+			|| { tail -n 30 $$(@D)/extract_$$$$round.log; exit 1; }; \
+		for phase in hold hold_slow setup; do \
+			DESIGN=$(1) PHASE=$$$$phase ECO_INPUT=$$$$input ECO_ROUND=$$$$round ECO_MODE=$$(call eco_mode,$(1)) \
+				$$(OPENROAD) flow/eco.tcl > $$(@D)/eco_$$$${phase}_$$$$round.log 2>&1 \
+				|| { tail -n 30 $$(@D)/eco_$$$${phase}_$$$$round.log; exit 1; }; \
+		done; \
+		DESIGN=$(1) $$(OPENROAD) flow/eco_route.tcl > $$(@D)/eco_route_$$$$round.log 2>&1 \
+			|| { tail -n 30 $$(@D)/eco_route_$$$$round.log; exit 1; }; \
+		cp $$(@D)/eco.odb $$(@D)/eco_round$$$$round.odb; input=$$(@D)/eco_round$$$$round.odb; \
+		cat $$(@D)/touched_hold.txt $$(@D)/touched_hold_slow.txt $$(@D)/touched_setup.txt | grep -q . || break; \
+	done; echo $$$$(( $$$$(date +%s) - start )) > $$(@D)/seconds
 
 build/$(1)/final/inputs.sha256: build/$(1)/eco/eco.odb flow/final.tcl flow/views.tcl flow/$(1)/eco.tcl sdc/$(1)_func.sdc $$($(1)_common) FORCE
 	$$(call hash_inputs,final)

@@ -4,11 +4,13 @@ set phase $::env(PHASE)
 
 # Last repairs on the routed database: hold at the fast and then at the slow corner, then
 # setup and the electrical limits at the slow one, each in a session of its own that reads the
-# one before, on the parasitics that flow/eco_extract.tcl wrote from the routed database. The
+# one before, on the parasitics that flow/eco_extract.tcl wrote from the round's database. The
 # nets that a phase touches are listed for flow/eco_route.tcl, which routes them once at the end.
 # Nets that an earlier phase changed have no parasitics in a later one and count without wire.
 set corner [dict get {hold FF hold_slow SS setup SS} $phase]
-set input [dict get [list hold $build_dir/route/route.odb hold_slow $out/eco_hold.odb \
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set round_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/route/route.odb"}]
+set input [dict get [list hold $round_input hold_slow $out/eco_hold.odb \
     setup $out/eco_hold_slow.odb] $phase]
 read_libraries $corner $place_vts
 read_db $input
@@ -17,7 +19,7 @@ set_dont_use $dont_use
 
 # The constraints are read after the parasitics, as sign-off reads them: the reference register
 # of the port budgets is the one nearest the mean arrival with the parasitics loaded at that time.
-read_spef $out/route.spef
+read_spef $out/round.spef
 set ::clock_tree_built 1
 read_constraints sdc/${design}_func.sdc
 report_worst_slack -max
@@ -36,7 +38,8 @@ proc write_touched {names} {
     close $channel
 }
 set check [expr {$phase eq "setup" ? "max" : "min"}]
-set margin [expr {$phase eq "setup" ? 0 : $hold_margin / 2.0}]
+if {![info exists eco_setup_margin]} { set eco_setup_margin 0 }
+set margin [expr {$phase eq "setup" ? $eco_setup_margin : $hold_margin / 2.0}]
 set electrical [expr {$phase eq "setup" ? [electrical_violations] : 0}]
 utl::report "ECO $phase: $electrical electrical violations"
 if {[sta::worst_slack_cmd $check] >= [sta::time_ui_sta $margin] && $electrical == 0} {
@@ -59,7 +62,7 @@ if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "report"} {
 # figures are not trusted here.
 set hold_mend_cell BUFx2_ASAP7_75t_R
 proc mend_hold {margin} {
-    global hold_mend_cell phase
+    global hold_mend_cell phase eco_round
     for {set round 1} {$round <= 8} {incr round} {
         set pins {}
         foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -73,7 +76,7 @@ proc mend_hold {margin} {
         set index 0
         foreach pin $pins {
             insert_buffer -buffer_cell $hold_mend_cell -load_pins [get_pins $pin] \
-                -buffer_name ${phase}_mend_${round}_$index -net_name ${phase}_mend_${round}_${index}_net
+                -buffer_name eco${eco_round}_${phase}_${round}_$index -net_name eco${eco_round}_${phase}_${round}_${index}_net
             incr index
         }
     }
@@ -94,8 +97,22 @@ remove_fillers
 switch $phase {
     hold - hold_slow { mend_hold [dict get $eco_hold_margin $phase] }
     setup {
-        if {[sta::worst_slack_cmd max] < 0} {
-            repair_timing -setup -repair_tns $repair_tns_percent -skip_buffer_removal -skip_gate_cloning
+        # Nets that the repair changes lose their extracted parasitics and count without wire,
+        # so it aims eco_setup_margin above zero, at every failing endpoint. With extracted
+        # parasitics read, the resizer keeps the global router up to date as it changes cells,
+        # and crashed (signal 11) where this session had not routed globally: the block is
+        # routed globally first. Rebuffering crashed there as well, so the repair sizes cells
+        # and swaps thresholds, and adds no buffers.
+        if {![info exists eco_setup_margin]} { set eco_setup_margin 0 }
+        if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $eco_setup_margin]} {
+            set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+            set ::env(MIN_ROUTING_LAYER) [lindex $signal_layers 0]
+            set ::env(MAX_ROUTING_LAYER) [lindex $signal_layers 1]
+            set ::env(MIN_CLK_ROUTING_LAYER) [lindex $clock_layers 0]
+            source $fastroute_script
+            global_route -congestion_iterations 30 -allow_congestion
+            repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+                -skip_buffer_removal -skip_gate_cloning -skip_buffering
         }
         # The resizer leaves nets under case analysis alone, and sign-off counts their slew too
         # (scan_en reached clock gates' test enables at 1.6 ns on the routed top), so the held

@@ -67,10 +67,6 @@ check_placement -verbose
 check_supplies
 write_db $out/eco.odb
 
-# timing of the result, extracted after the database is written (extraction reorders the wires)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-set ::clock_tree_built 1
-read_constraints sdc/${design}_func.sdc
-report_worst_slack -max
-report_worst_slack -min
+# The result is timed by the final stage on its written SPEF. A report here, on an extraction in
+# the session that had routed, read +49.9 ps of setup at SS where the final SPEF and sign-off
+# read -51.8 ps on the same database; it was dropped, and the cause was not found.

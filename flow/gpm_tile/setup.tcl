@@ -54,3 +54,6 @@ set route_layer_adjustment 0.25
 # The ECO mends hold at the fast corner to 10 ps: at 5 ps, the block routed again read -5.8 ps
 # on the flow's extraction and -8.8 ps in sign-off, at scan-in pins.
 set eco_hold_margin [dict create hold 10 hold_slow 5]
+# The ECO's setup repair aims 15 ps above zero: on the first round's parasitics it read +0.9 ps,
+# and the extracted result -51.8 ps at ref_out, where a net that it changed counted without wire.
+set eco_setup_margin 15
