@@ -75,34 +75,58 @@ The picture is the routed tile, cells coloured by unit as in the legend beside i
 ECO
 ---
 
-Extracted, the routed tile misses hold at 1,408 endpoints at FF (worst -35.88 ps) and 73 at SS (worst -60.14 ps). The misses come from the clock as routed, read with ``::clock_arrival::latencies`` at both corners: the port branches sit nearer the mean than the tree stage's estimate gave (at FF ``bcast_in`` -3.4, ``ref_pipe`` -7.0 and the others -14.6 ps, against -18.5, -15.0 and -13.6 at the tree), the three pass-through registers left on the core tree sit +18.6 ps after the mean, and the free registers' tree, which the tree builder delayed by a chain of five buffers to match the gated trees, arrives up to 50 ps after some gated groups, so scan-in pins between them miss hold.
+The routed tile, extracted by the flow, misses hold at FF (worst -20.2 ps) and meets setup at SS (+122.6 ps). The previous landing's figures for the same database (-35.9 ps at FF, -60.1 ps at SS) were read on wires that an earlier extraction in the same session had reordered (see below).
 
-The first ECO attempt (previous landing) stopped in its incremental global route. This landing ran the ECO stage three more ways, each from the same routed database:
+**Extraction reorders the wires.** ``extract_parasitics`` reorders every net's wire in memory, and a database written after it carries routing that the router's own check and the GDS read as broken. Reading the routing stage's database, extracting, writing it and checking the window 100-125 x 60-80 um with ``drt::check_drc`` gave 38,220 markers (shorts to the VDD rails on M2, minimum area, rectangle-only) where the same window of the database as routed holds 54. The ECO and the final stage had both written their databases after extraction, which caused the previous landing's routing, drc and lvs misses at both levels. Now no stage writes a database after it extracts: ``flow/eco_extract.tcl`` writes the ECO's SPEF in a session of its own, and ``flow/final.tcl`` writes the database, DEF, netlist, LEF and GDS before it extracts. The same window of the new final database holds 46 markers.
+
+The tile's routing stage is the previous landing's (its scripts did not change). The first ECO round and the final stage below ran with the scripts of commit ``6b38c65``: the phases under ``make tile-eco``, the route by hand after the incremental route had stopped, the final stage under ``make tile-final``. The second round's code came in commit ``ee87b23``.
+
+**The ECO stage** (``make tile-eco``) works in rounds. Each round extracts its input once, then repairs in three sessions on that SPEF without routing, hold at FF, hold at SS, then setup and the electrical limits at SS (with the held ports released for the electrical repair), and lists the nets that each phase touched; ``flow/eco_route.tcl`` then routes once. An incremental route of the touched nets only (``global_route -start_incremental`` and ``-end_incremental``) gave every net guides, and the detailed router routed the whole block again and stopped in its third iteration on a pin without access point (DRT-1231) of an untouched net. So the ECO's route removes every wire and routes the block from a new global route, as the routing stage does. A second round repairs what the first left, on the first round's extracted route, and a round that changes nothing ends the stage.
 
 .. list-table::
    :header-rows: 1
 
-   * - attempt
-     - what it did
-     - outcome
-   * - incremental, locked cells
-     - ``repair_timing -hold`` at FF on extracted parasitics (735 cells), the routed cells locked while the new ones legalized, an incremental global route of the 1,470 touched nets, then the detailed router
-     - stopped by hand: the detailed router took guides for every net and routed all of them over the old wires (1.39 million violations at 90% of its first pass)
-   * - repair, then a whole new route
-     - ``repair_timing -hold`` plus delay cells in front of each pin it left short (888 cells, +5.0 ps by its own figure), every wire removed, global and detailed routing of the whole block
-     - routed clean, but extraction read the same -35.88 ps at FF on the same port pins: ``repair_timing``'s own figure after its changes did not follow the extraction, so its buffers went elsewhere
-   * - delay cells only, then a whole new route
-     - no ``repair_timing``: a BUFx2 in front of each pin below +5 ps on extracted parasitics, a round at a time (1,408, 169, 9 and 3 pins in four rounds, 1,589 cells); global route with the layer adjustment at 18%, as the router advised after congesting at 25% (GRT-0116)
-     - 0 DRC violations after the detailed router's iterations; hold at FF -5.84 ps (from -35.88), at SS +15.94 ps (from -60.14); setup at SS +49.89 ps, so the slow hold and setup phases had nothing to repair
+   * - round, phase
+     - on the round's SPEF before
+     - repair
+     - after, by the phase's own timing
+   * - 1, hold at FF
+     - hold -20.17 ps
+     - BUFx2 in front of each pin below +10 ps, four rounds (1,422, 72, 4, 0 pins), 1,498 cells
+     - hold +10.01 ps
+   * - 1, hold at SS
+     - hold +17.44 ps, setup -54.50 ps
+     - none needed
+     - 
+   * - 1, setup and electrical at SS
+     - setup -54.50 ps, 35 electrical misses
+     - ``repair_timing`` to 0 ps on 10% of the endpoints, ``repair_design`` with held ports released; 31 cells added, 57 changed
+     - setup +0.93 ps
+   * - 1, route
+     - 3,028 touched nets
+     - whole-block route, 0 violations after 20 iterations (22,533, 5,024, 3,990, 474 and down to 1, held for nine, then 0)
+     - 
+   * - 2, hold at FF and SS
+     - FF hold +4.38 ps, SS setup -51.84 ps
+     - none needed
+     - 
+   * - 2, setup at SS
+     - setup -51.84 ps, 174 endpoints below +15 ps
+     - ``repair_timing`` to +15 ps on every endpoint, sizing and thresholds only: 11 cells sized up, 207 swapped
+     - setup +15.08 ps
+   * - 2, route
+     - 507 touched nets
+     - whole-block route: 22,139, 5,348, 4,487, 624 and down to 1 violation by the 17th iteration, held at 1 for 25 more; stopped by hand at landing time
+     - not judged
 
-The residual hold misses at FF (-5.84 ps) come from the delay cells' nets, which the mend counts without wire and which the new route then laid out differently. A wider mend margin, or a second fast-corner round after the slow phases, is the next step; neither was run.
+The first round's setup repair read +0.93 ps, and the extracted result -51.8 ps at ``ref_out_data[18]``: the nets that a repair changes lose their extracted parasitics and count without wire, so the second round aims 15 ps above zero (``eco_setup_margin``). In the second round's setup phase, ``repair_timing`` crashed twice (signal 11): once in rebuffering, which asked the global router for pin positions, and once when the global router was told of a changed cell, since the session had not routed globally. The phase now routes globally before it repairs and adds no buffers. The second round was run by hand from the first round's database with the committed scripts of its commit, and only its setup phase and route were run again after the crashes.
 
 Final database and sign-off
 ---------------------------
 
-``make tile-final`` wrote the final database, DEF, netlist, SPEF, abstract LEF, GDS and the Liberty views at SS, TT and FF, each corner in a session of its own. The final tile has 44,070 standard cells besides fill (RVT 41,619, LVT 2,252, SLVT 199, an SLVT share of 0.5%).
+**First round.** ``make tile-final`` on the first round's database wrote the final database, DEF, netlist, SPEF, abstract LEF, GDS and the Liberty views at SS, TT and FF, each corner in a session of its own. The final tile has 44,010 standard cells besides fill (RVT 41,511, LVT 2,253, SLVT 246, an SLVT share of 0.6%, ``make check-slvt-tile``).
 
-``signoff run signoff/gpm_tile.toml -j 6 --record`` (figures in runs/signoff.csv) ended in SIGNOFF FAIL: 22 checks passed, and routing, drc, lvs, slack and electrical failed. Each failure stands in signoff/pending with its figure.
+``signoff run signoff/gpm_tile.toml -j 4 --record`` ended in SIGNOFF FAIL with 22 checks passed. Routing, drc, lvs and electrical failed only because their rows in signoff/pending, written for the previous landing's database, no longer had anything under them; the rows are removed. Slack stays open:
 
 .. list-table::
    :header-rows: 1
@@ -110,24 +134,17 @@ Final database and sign-off
    * - check
      - result
    * - slack
-     - setup at SS -70.2 ps (58 of 14,176 endpoints, at ``bc_data`` inputs), output setup at SS -53.1 ps (24 of 551, at ``ref_out``), hold at FF -8.8 ps (22 endpoints, scan-in pins); TT and the other items pass
-   * - electrical
-     - 18 pins over the 0.32 ns slew limit at SS, worst 0.403 ns
-   * - routing
-     - 23,821 rule markers, mostly minimum area on M2 (13,654) and corner spacing on M2 to M5
-   * - drc
-     - V1.M2.EN.2 11,124, M3.S.6 1,280, M2.S.6 314, V1.S.3 8, M2.S.2 1; 10 database shapes missing from the GDS
-   * - lvs
-     - the same 10 shapes missing from the GDS (gds/wires); the other six items pass
+     - output setup at SS -51.8 ps (15 of 551 endpoints, ``ref_out_data``), setup at SS -41.0 ps (35 of 14,176 endpoints, ``bc_data`` inputs); hold passes at every corner (worst +4.4 ps); 28 of 30 items pass
+   * - routing, drc, lvs, electrical
+     - pass (the deck ran on 36 of the die's 117 windows; 16,372 markers in 12 rules that stock blocks break too are not judged)
    * - passed
-     - lock, placement, size, structure, design, crossings, parasitics, corners, grid, equiv, rtl, gatesim, bench (775 cycles for a 64x64 CU), coverage, mutants, power (14.53 mW), ir, exceptions, clocks, constrained, sdc, faults
+     - lock, placement, size, structure, grid, design, parasitics, corners, equiv, crossings, exceptions, clocks, constrained, sdc, coverage, rtl, bench (775 cycles for a 64x64 CU), gatesim, power (14.53 mW), ir, mutants, faults
 
-Two findings come from reading these against the flow's own figures:
+The output path that fails worst starts at a ``ref_pipe`` register 31 ps before the mean arrival and spends 438 ps to the port, against 355 ps of budget: clock to output 130 ps, then a long wire on M2 to M6 (36 fF) behind a BUFx3 and a BUFx2 (139 ps). The input paths carry the tree stage's hold buffer and the ECO's delay cell in series behind the input buffer. The flow reads the same figures from the final SPEF at SS alone (-51.84 ps), so the flow's and sign-off's extraction agree here.
 
-* The routing and drc markers belong to the ECO's whole-block route. The detailed router reported 0 violations after its last iteration, but ``drt::check_drc`` on the window 100-125 x 60-80 um finds 54 markers on the routing stage's database and 38,220 on the ECO's, among them shorts between signal wires and the VDD rails on M2. The routing stage's database was not put through sign-off.
-* The flow extracts with one RC model (the rules file's first), on which the ECO read +49.9 ps of setup at SS; sign-off times the slow corner with the maximum RC and reads -70.2 ps, at input paths where the ECO put delay cells. That the RC model accounts for the difference is a reading of the two reports, not yet checked by extracting at the maximum RC in the flow.
+The project's own checks on the first round's final database (``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb``): four-state reset simulation passes, ``check-targets-tile`` every target passes (outline 3:2, utilization 52.0%, pins on their edges and layers, 7,055 scan flops on four chains of 1,763 to 1,764), SLVT share 0.6%, and every one of the four chains shifts its pattern through (3,544 shift cycles).
 
-The project's own checks on the final database: ``make check-targets-tile`` 18 passed, 0 failed, 1 not checked (the layers of routed wires); ``make check-slvt-tile`` 0.5%; ``make check-scan-tile`` every one of the four chains shifts its pattern through (3,544 shift cycles).
+**Second round.** Its setup phase reached +15.08 ps by its own timing with 11 cells sized up and 207 swapped to a faster threshold, but its whole-block route (run with the top's routing and sign-off on the same machine) had one violation left after 42 iterations when it was stopped to land; it has no final database and no sign-off run. The tile's final database above is the first round's. That a second round closes the port paths is not shown.
 
 .. image:: gpm_tile_final.png
 

@@ -190,9 +190,11 @@ proc stitch_boundary {array_spef tile_spef out} {
         }
         if {!$found} continue
         lassign [spef_net $block $map] name total conn cap res
+        # OpenROAD's SPEF writes the instance g_tile[N].u_tile as g_tile\[N\]\.u_tile, with the dot
+        # escaped too (final top); the escape before the dot is optional here.
         set tile_pins {}
         foreach entry $conn {
-            if {[lindex $entry 0] eq "*I" && [regexp {^(g_tile\\\[\d\\\]\.u_tile):(\S+)$} [lindex $entry 1] -> tile port]} {
+            if {[lindex $entry 0] eq "*I" && [regexp {^(g_tile\\\[\d\\\]\\?\.u_tile):(\S+)$} [lindex $entry 1] -> tile port]} {
                 lappend tile_pins [list $tile $port]
             }
         }
