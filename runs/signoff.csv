@@ -2,15 +2,15 @@ name,figure,value
 gpm_tile,bench_cu64_cycles,775
 gpm_tile,bench_refine_end_ns,4933
 gpm_tile,bench_refine_start_ns,4692
-gpm_tile,cell_area_um2,6528.19
+gpm_tile,cell_area_um2,6524.19
 gpm_tile,core_area_um2,10014.7
 gpm_tile,die_area_um2,10461.1
 gpm_tile,excepted_endpoints,0
 gpm_tile,exceptions,2
-gpm_tile,hold_slack_ns,-0.008765
+gpm_tile,hold_slack_ns,0.004385
 gpm_tile,period_ns,0.943
-gpm_tile,power_mw,14.5325
-gpm_tile,setup_slack_ns,-0.070208
+gpm_tile,power_mw,14.5329
+gpm_tile,setup_slack_ns,-0.051839
 gpm_tile,synth_cells,36025
 gpm_tile,timed_endpoints,29454
-gpm_tile,wire_length_um,345487
+gpm_tile,wire_length_um,344105
