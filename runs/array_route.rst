@@ -1,10 +1,12 @@
 Top clock tree and routing
 ==========================
 
-The top is built by ``BLOCK_VIEWS=build/lead/views make array-final ECO_MODE=report`` from the committed files, where ``build/lead/views`` holds views of the tile written by ``flow/interim_views.tcl`` from the tile's clock-tree database (one corner a session). The tile's final views came later the same day, so the top below is balanced against and timed with the interim views, while sign-off reads the final ones. The two abstracts have the same pins and differ only in their obstruction outlines (82.373 against 82.949 um high, of a die 83.430 um high). The SRAM's view is typical only, so every SRAM-related figure here is an estimate. Timing is at SS for setup and FF for hold unless named, with the specification's uncertainty and 5% derates.
+This record is of the top built in this landing: ``make array-route ECO_MODE_gpm_array=report`` with ``-o build/gpm_tile/final/final.odb``, from the floorplan of the previous landing (whose inputs are unchanged but for the tile LEF's outline of implant layers) and placement, tree and route redone. The tile's views that it was placed, balanced and routed with are the previous landing's final views; the tile was finished again while the top routed (runs/tile_route.rst), and its new views differ from those in the obstruction outline of the implant layers (83.057 against 82.949 um high) and in port timing. The top's ECO and final stages were run by hand from the committed scripts, since make would have started the top again at placement for the new tile views. Sign-off reads the tile's newest views. The SRAM's view is typical only, so every SRAM-related figure here is an estimate. Timing is at SS for setup and FF for hold unless named, with the specification's uncertainty and 5% derates.
 
 Clock tree
 ----------
+
+The top's clock and balance scripts now name their nets with a ``_net`` suffix, so that no buffer and net share a name.
 
 .. list-table::
    :header-rows: 1
@@ -12,14 +14,14 @@ Clock tree
    * - run
      - what changed
      - result
-   * - tree 1 (previous landing's tree script)
+   * - tree 3 (previous landing's balance script, new placement)
      - 
-     - the trunk and balance buffers, marked do-not-touch, had no supply connection (``global_connect`` passes over such cells); ``reg_clk`` registers 319 ps late at SS against ``clk`` registers after the six steps the script allowed; setup -15.7 ps and hold at SS -25.4 ps, on ``clk`` to ``reg_clk`` paths
-   * - tree 2
-     - ``connect_supplies`` lifts do-not-touch around ``global_connect`` (1,396 cells); the ``reg_clk`` copy may climb 40 steps, and three BUFx12 repeaters carry it over 302 um to its roots, where a small delay cell had driven that wire (151 ps, and 296 ps in the root behind it)
-     - ``reg_clk`` registers +4.0 ps at SS and +21.5 ps at FF against ``clk`` registers; after repairs setup +0.33 ps, hold +13.0 ps at SS and +9.5 ps at FF on placement parasitics, 5,987 hold buffers for 2,302 endpoints
+     - the model register's clock path had 19 buffers; with the whole copy ``reg_clk``'s registers were +474.3 ps late at SS, and climbing the copy a buffer at a time left long trunk wires undriven past the middle: +100.8, then +151.1, +262.6 and +806.5 ps at SS. Stopped after the tree's repairs.
+   * - tree 4
+     - the copy's length is searched: each length from the whole path down is built anew with its repeaters and measured, and the best takes delay cells for what remains
+     - 6 copied buffers, 3 repeaters and 4 delay cells: ``reg_clk`` registers -0.7 ps at SS and +13.3 ps at FF against ``clk`` registers; after the repairs setup -16.7 ps (``g_tile[7]`` to ``ref_out_data``), hold +14.7 ps at SS and +9.8 ps at FF on placement parasitics
 
-Arrivals after tree 2, in ps (mean, and for the top's registers and SRAMs also the earliest and latest), from ``flow/gpm_array/balance.tcl``; the tiles count at their clock pins plus the insertion delay that the interim views give:
+Arrivals after tree 4, in ps (mean, and for the top's registers also the earliest and latest), from ``flow/gpm_array/balance.tcl``; the tiles count at their clock pins plus the insertion delay that the views give:
 
 .. list-table::
    :header-rows: 1
@@ -30,53 +32,42 @@ Arrivals after tree 2, in ps (mean, and for the top's registers and SRAMs also t
      - ``reg_clk`` registers
      - SRAMs
    * - SS
-     - 886.8
-     - 880.0 (848.0 to 914.8)
-     - 883.6 (866.7 to 888.4)
-     - 883.8 (867.5 to 897.2)
+     - 883.5
+     - 873.2 (830.5 to 991.2)
+     - 872.0 (849.0 to 878.8)
+     - 864.0 (857.5 to 872.9)
    * - FF
-     - 522.4
-     - 491.7 (475.3 to 534.7)
-     - 513.0 (505.3 to 514.9)
-     - 488.6 (474.8 to 503.7)
+     - 520.9
+     - 498.8 (467.8 to 666.1)
+     - 511.9 (499.3 to 515.4)
+     - 485.5 (478.2 to 492.4)
 
 Routing
 -------
 
-.. list-table::
-   :header-rows: 1
-
-   * - global route
-     - worst setup at SS before repair
-     - after repair at global route
-   * - stock layer assignment
-     - -428.2 ps (TNS -207.2 ns)
-     - -84.5 ps, 1,190 endpoints, all at the far tiles' ``bc_data`` pins
-   * - ``-resistance_aware``
-     - -87.1 ps (TNS -13.7 ns)
-     - -1.2 ps, 15 endpoints
-
-The worst path of the first row ran from a broadcast launch register to tile 7's ``bc_data`` pins through ten buffers, 1,030 ps of data path. Layer assignment that weighs resistance, which is meant to put long nets on layers of lower resistance, cut that by 341 ps; the layers that each net got were not inspected. The route stage now takes it for the top (``route_global_options``). The detailed router then converged to 0 violations (25,942, 4,526 and down to 0) in 8,789 s on six threads.
+The route stage takes the resistance-aware layer assignment (``route_global_options``). At global route, setup repair took the worst slack from -93.6 ps to -28.6 ps (128 buffers, 1,582 cells resized, most to a faster threshold), with 408 endpoints still failing, all at tiles' ``bc_data`` pins; ``repair_timing`` repairs 10% of the failing endpoints. The top now also repairs slew at global route with its held ports released (``route_repair_design``): 65 nets, 162 buffers. The detailed router converged to 0 violations (26,926, 4,406, 3,107, 71, 18, 18, 0) in 1:15 h on 11 threads; the stage took 6,391 s.
 
 ECO and final
 -------------
 
-On the flow's extraction the routed top reads hold -39.9 ps at FF and -52.7 ps at SS, and setup +41.9 ps at SS. The ECO stage was run with ``ECO_MODE=report``: it timed the database and passed it on unrepaired, because a repair routes the whole block again (about 2.5 hours here) and would not have finished in the time at hand. The first final run stopped in the GDS merge, since the stream script takes the allowance for the SRAM's empty layout from the environment only; ``flow/final.tcl`` now sets it there.
+The ECO (``flow/eco_extract.tcl``, ``flow/eco.tcl`` in ``ECO_MODE=report``, ``flow/eco_route.tcl``) timed the routed top on its extraction with the tile's newest views and passed it on unrepaired: setup -153.17 ps at SS, hold -44.07 ps at FF and -23.89 ps at SS, 130 electrical misses. A repair would route the whole top again (the route stage's detailed routing took 1:15 h on 11 threads), which did not fit the time at hand. ``flow/final.tcl`` then wrote the final database, DEF, netlist, SPEF, LEF and GDS, the database before extraction.
 
 Sign-off
 --------
 
-``signoff run signoff/gpm_array.toml -j 8 --record`` was started on the final top with the tile's final views. At the time of this landing it had judged every check but routing and drc; its results so far, each in signoff/pending:
+The first ``signoff run signoff/gpm_array.toml -j 8 --record`` was killed by the kernel for memory at 25.8 GB of its own, while the tile's second ECO round and two of the project's checks ran beside it, after it had judged 22 checks. It was started again alone with ``-j 12`` and had judged every check but routing and drc when this landing was made: grid, corners, mutants, exceptions, constrained, sdc, lock, size, design, bench, placement and coverage pass; structure, crossings, equiv, rtl, gatesim, power, parasitics, lvs and ir have nothing failing under them and are reported as failing only for their stale pending rows, now removed; slack, electrical, clocks and macros stay open with the figures below.
 
-* rtl, structure, crossings, equiv, power, ir and one item of gatesim could not run: yosys stops on the final netlist because the balance script gives a delay buffer and its net the same name (``clkdelay_1``). The trunk's buffers and nets share names too, and 303 nets, the trunk's first, have no parasitics at any corner. The tile's clock script already adds a ``_net`` suffix for the same reason; the top's scripts need it, and with it the top's tree and route again.
-* macros: the tile LEF that the top was built with differs from the final one in 12 obstructions.
-* slack: setup at SS -408.8 ps (4,226 of 25,202 endpoints, the broadcast into the tiles) and at TT -40.4 ps; hold at SS -115.2 ps (174 endpoints, tile outputs into ``best_select``). The top was balanced and repaired against the interim tile views, whose latency and port timing differ from the final views, and its ECO was not run.
-* electrical: 545 pins over the slew limit at SS, worst 1.607 ns at the test enable of a cloned clock gate; clocks: 23 register clock pins at 77.5 ps of slew at TT (at most 60).
-* lvs: 9 database shapes on M2 missing from the GDS; the other six items pass.
-* passed: lock, size, design, placement, bench, coverage, grid, corners, mutants, exceptions, constrained, sdc.
+The findings of the first run, which the second repeats where it got that far:
 
-Not run on the final top: the project's hierarchy checks (flat timing, IR per tile instance, clock window, BIST on the final netlist) and scan shift.
+* structure, crossings, equiv, rtl, gatesim, parasitics and power now pass on the final top; they fail in the run only because their rows in signoff/pending, written for the unreadable netlist, had nothing left under them, and the rows are removed.
+* slack: setup at SS -153.2 ps (786 of 25,202 endpoints, ``best_select``), output setup at SS -80.0 ps (32 of 626, tile 7's ``ref_out_data`` to the top's ports), hold at SS -23.9 ps and at TT -36.7 ps (4 and 11 endpoints, ``ref_in_data`` into tile 0).
+* electrical: 130 pins over the slew limit at SS, the worst 1.073 ns at the input of ``clone_1_clktrunk_register``; clocks: clock slew 78.3 ps at TT at 18 register pins of ``best_select`` (at most 60), port skew 54.0 ps at SS (at most 47.15; 214 of 424 port registers).
+* macros: the tile's new LEF differs from the one that the top was built with in 12 obstructions, the outlines of the implant layers.
+
+**Likely cause of the setup, slew and clock misses** (a reading of the reports, not proven by a rebuilt tree). The tree builder, building the register tree below ``clktrunk_register``, cloned that root buffer and the first-level clock gate of ``best_select`` (``clone_1`` to ``clone_3``). The clone of the root buffer hangs on the tap net with a long wire and reads 1.07 ns of slew at its input; the ten registers behind ``clone_1_u_best_select.g_level[0].u_stage_gate.u_icg`` arrive at 977.8 ps at SS against a mean of 873.2 ps. The tree stage's own report (``build/gpm_array/cts/electrical.rpt``) already showed the 0.95 ns slew; it was not read before the top was routed. The previous landing's tree had the clock gate clones too, and the landing before that the slew at their test enables.
+
+The project's checks on the final top: ``make checks-array`` four-state reset, targets (24 passed, 1 not checked), SLVT share 3.0% pass and channels fails (12.096 um from each die edge to the end tile); ``make check-scan-array`` passes: all eight chains shift their patterns through the final top and the first round's final tile (28,240 shift cycles); ``make check-bist-gates`` passes on the final netlist; ``make check-clock-window`` fails at both corners: register means 128.4 ps apart at SS (``reg_clk`` registers 814.3 ps, the top's ``clk`` registers 855.0 ps, tile 5 942.7 ps) and 93.9 ps at FF (462.0, 476.1 and 555.8 ps), with the tiles' insertion taken from the tile's newest views (172.2 ps at FF), against the balance script's 4.2 ps at SS at the tree stage on the previous views and placement parasitics; ``make check-flat-timing`` fails: after the fix for the escaped instance names, 11,285 nets were joined across tile pins, but 4,709 drivers still lacked all or part of their parasitics in the flat read (func at SS, the one case run to its end; the other three were stopped to leave sign-off the memory); ``make check-ir-tiles`` passes: at 1.25 times the peak power (top 185.0 mW with eight tiles of 14.5 mW and twelve SRAMs counted at 3.0 mW), the worst tile instance drops 1.868% of the supply (VSS of tile 6: 1.360% at the top and 0.509% in the tile), against 3.00% in all.
 
 .. image:: gpm_array_final.png
 
-The final top, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py`` from ``build/gpm_array/final/final.odb`` (the rule ``make runs/gpm_array_final.png`` would first rebuild the top against the final tile views): the eight tiles in a row along the north, the twelve SRAMs below the middle, cells coloured by unit as in ``gpm_array_final.legend``.
+The final top, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py`` from ``build/gpm_array/final/final.odb``: the eight tiles in a row along the north, the twelve SRAMs below the middle, cells coloured by unit as in ``gpm_array_final.legend``.

@@ -86,3 +86,33 @@ One row per run that decided something. Timing is at SS with the specification's
      - not run
      - 107,484 um2 with macros (41%)
      - array_place.rst
+   * - tile ECO round 1 and final
+     - tile
+     - final database, GDS, views
+     - -51.8 (sign-off, SS)
+     - 
+     - +4.4 (sign-off)
+     - none
+     - 0 after the ECO's route; sign-off routing, drc and lvs pass
+     - 44,010 cells
+     - tile_route.rst
+   * - tile ECO round 2
+     - tile
+     - ECO route, stopped with 1 violation
+     - +15.1 by the setup phase's own timing
+     - 
+     - 
+     - 
+     - 1 after 42 iterations
+     - 
+     - tile_route.rst
+   * - array tree 4, route and final
+     - top
+     - final database and GDS, ECO in report mode
+     - -153.2 (sign-off, SS)
+     - 
+     - -36.7 at TT (sign-off)
+     - none
+     - 0 after the detailed router
+     - 54,392 cells besides the tiles and SRAMs
+     - array_route.rst
