@@ -55,7 +55,7 @@ The ECO (``flow/eco_extract.tcl``, ``flow/eco.tcl`` in ``ECO_MODE=report``, ``fl
 Sign-off
 --------
 
-The first ``signoff run signoff/gpm_array.toml -j 8 --record`` was killed by the kernel for memory at 25.8 GB of its own, while the tile's second ECO round and two of the project's checks ran beside it, after it had judged 22 checks. It was started again alone with ``-j 12`` and had judged every check but routing and drc when this landing was made: grid, corners, mutants, exceptions, constrained, sdc, lock, size, design, bench, placement and coverage pass; structure, crossings, equiv, rtl, gatesim, power, parasitics, lvs and ir have nothing failing under them and are reported as failing only for their stale pending rows, now removed; slack, electrical, clocks and macros stay open with the figures below.
+The first ``signoff run signoff/gpm_array.toml -j 8 --record`` was killed by the kernel for memory at 25.8 GB of its own, while the tile's second ECO round and two of the project's checks ran beside it, after it had judged 22 checks. It was started again alone with ``-j 12`` and had judged every check but drc when this landing was made (routing passes on the top, with nothing under its stale row; levels fails because the tile's report says FAIL): grid, corners, mutants, exceptions, constrained, sdc, lock, size, design, bench, placement and coverage pass; structure, crossings, equiv, rtl, gatesim, power, parasitics, lvs and ir have nothing failing under them and are reported as failing only for their stale pending rows, now removed; slack, electrical, clocks and macros stay open with the figures below.
 
 The findings of the first run, which the second repeats where it got that far:
 

@@ -16,7 +16,7 @@ The picture is the final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cell
 | mutants caught | 26 of 30, 14 of 20 in control | pass at both levels; tile: 93.3% and 95.0% by its own bench alone | `signoff run` of each level |
 | setup, 5% OCV, SS | slack at least 0 | tile -51.8 ps (output setup, 15 of 551 `ref_out_data` endpoints) and -41.0 ps (35 of 14,176, `bc_data` inputs); top -153.2 ps (786 of 25,202 endpoints, `best_select`), output setup -80.0 ps | `signoff run` of each level |
 | hold, 5% OCV | slack at least 0 | tile passes (worst +4.4 ps); top -36.7 ps at TT, -23.9 ps at SS (`ref_in_data` into tile 0, 11 and 4 endpoints), FF passes | same |
-| DRC and routing rules | 0 | tile passes; top: routing and drc were still being judged by the second sign-off run when this landing was made | same |
+| DRC and routing rules | 0 | tile passes; top routing passes, drc was still being judged when this landing was made | same |
 | slew | at most 0.32 ns | tile passes; top 1.073 ns at SS (130 pins; the worst at a clone of a clock root buffer) | same |
 | clock slew, port skew | 60 ps, 5% of the period | tile passes; top 78.3 ps at TT (18 pins), port skew 54.0 ps at SS (214 of 424 port registers) | same |
 | power and IR | limits of the specification | tile passes (14.53 mW); top power and IR pass; IR drop of each tile instance at 1.25 times the peak: worst 1.868% of the supply (at most 3.00%), `make check-ir-tiles` | same |
