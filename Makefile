@@ -29,6 +29,11 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Hold after the tree is repaired at FF; a level listed here repairs it at these corners too, in
+# sessions of their own (flow/cts_repair.tcl). The top's sign-off read hold misses at TT and SS
+# on the tile inputs that the FF repair had passed.
+cts_hold_phases_gpm_array := hold_TT hold_SS
+
 # ECO_MODE=report lets the ECO stage time the routed database and pass it on unrepaired, for a
 # level whose repairs would not finish in the time at hand; ECO_MODE_LEVEL (ECO_MODE_gpm_array)
 # sets it for one level. The mode counts among the stage's inputs.
@@ -77,9 +82,10 @@ build/$(1)/cts/inputs.sha256: build/$(1)/place/placed.odb flow/cts.tcl flow/cts_
 	$$(call hash_inputs,clock tree)
 build/$(1)/cts/cts.odb: build/$(1)/cts/inputs.sha256
 	$$(call timed,openroad,$(1),DESIGN=$(1) $$(OPENROAD) flow/cts.tcl)
-	@for phase in setup hold final; do \
-		DESIGN=$(1) PHASE=$$$$phase $$(OPENROAD) flow/cts_repair.tcl > $$(@D)/repair_$$$$phase.log 2>&1 \
+	@input=$$(@D)/tree.odb; for phase in setup hold $$(cts_hold_phases_$(1)) final; do \
+		DESIGN=$(1) PHASE=$$$$phase CTS_INPUT=$$$$input $$(OPENROAD) flow/cts_repair.tcl > $$(@D)/repair_$$$$phase.log 2>&1 \
 			|| { tail -n 30 $$(@D)/repair_$$$$phase.log; exit 1; }; \
+		input=$$(@D)/repair_$$$$phase.odb; \
 	done
 
 build/$(1)/route/inputs.sha256: build/$(1)/cts/cts.odb flow/route.tcl sdc/$(1)_func.sdc $$($(1)_common) FORCE

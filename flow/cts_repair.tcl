@@ -8,8 +8,11 @@ set phase $::env(PHASE)
 # repaired at the slow corner and hold at the fast one, each in a session of its own, and setup
 # again at the end without taking out the hold buffers. A second reading of the constraints in
 # the tree's session leaves gated registers without arrivals, so every phase starts afresh.
-set corner [dict get {setup SS hold FF final SS} $phase]
-set input [dict get [list setup $out/tree.odb hold $out/repair_setup.odb final $out/repair_hold.odb] $phase]
+# A level may repair hold at the typical and slow corners too (cts_hold_corners), each in a
+# session of its own after the fast one; the phases then run hold, hold_TT and hold_SS in turn,
+# each on the previous phase's database (CTS_INPUT).
+set corner [expr {[regexp {^hold_(.+)$} $phase -> hold_corner] ? $hold_corner : [dict get {setup SS hold FF final SS} $phase]}]
+set input $::env(CTS_INPUT)
 read_libraries $corner $place_vts
 read_db $input
 set ::clock_tree_built 1
@@ -26,6 +29,9 @@ switch $phase {
     }
     hold {
         repair_timing -hold -hold_margin $hold_margin
+    }
+    hold_TT - hold_SS {
+        repair_timing -hold -hold_margin $cts_hold_slow_margin
     }
     final {
         repair_timing -setup -repair_tns $repair_tns_percent -skip_buffer_removal

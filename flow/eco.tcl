@@ -83,6 +83,51 @@ proc mend_hold {margin} {
     report_worst_slack -min
 }
 
+# Threshold swaps keep a cell's outline and pins (the kit's flavours differ only in their
+# implant layers), so the routed wires stay as they are and the round's parasitics stay valid:
+# the timing that this session reads after the swaps is that of the routed database. Every cell
+# on a path below the margin moves one flavour faster, a pass at a time, until no path is below
+# it or no cell on them has a faster flavour.
+set vt_order {R L SL}
+proc vt_variant {master step} {
+    global vt_order
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} { return "" }
+    set index [expr {[lsearch $vt_order $vt] + $step}]
+    if {$index < 0 || $index >= [llength $vt_order]} { return "" }
+    return $base[lindex $vt_order $index]
+}
+proc same_outline {old new} {
+    return [expr {[regsub {_(R|L|SL)$} $old {}] eq [regsub {_(R|L|SL)$} $new {}]}]
+}
+proc vt_swap_setup {margin} {
+    set swapped 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set insts {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set inst [$pin instance]
+                dict set insts [get_full_name $inst] $inst
+            }
+        }
+        set count 0
+        dict for {name inst} $insts {
+            set master [get_property $inst ref_name]
+            set faster [vt_variant $master 1]
+            if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} continue
+            replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+            incr count
+        }
+        utl::report "threshold swap pass $pass: [dict size $insts] cells on paths below $margin ps, $count swapped"
+        incr swapped $count
+        report_worst_slack -max
+        if {$count == 0} break
+    }
+    utl::report "threshold swaps: $swapped"
+}
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -92,8 +137,10 @@ foreach inst [$block getInsts] {
 
 if {![info exists eco_hold_margin]} { set eco_hold_margin [dict create hold $hold_margin hold_slow $hold_margin] }
 
-# The routed cells stay where they are: they are locked while the new cells are legalized.
-remove_fillers
+# The routed cells stay where they are: they are locked while the new cells are legalized. A
+# round of threshold swaps alone moves nothing, and keeps the fillers.
+set vt_only [expr {$phase eq "setup" && [info exists eco_vt_round] && $eco_round >= $eco_vt_round}]
+if {!$vt_only} { remove_fillers }
 switch $phase {
     hold - hold_slow { mend_hold [dict get $eco_hold_margin $phase] }
     setup {
@@ -104,7 +151,9 @@ switch $phase {
         # routed globally first. Rebuffering crashed there as well, so the repair sizes cells
         # and swaps thresholds, and adds no buffers.
         if {![info exists eco_setup_margin]} { set eco_setup_margin 0 }
-        if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $eco_setup_margin]} {
+        if {$vt_only} {
+            vt_swap_setup $eco_setup_margin
+        } elseif {[sta::worst_slack_cmd max] < [sta::time_ui_sta $eco_setup_margin]} {
             set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
             set ::env(MIN_ROUTING_LAYER) [lindex $signal_layers 0]
             set ::env(MAX_ROUTING_LAYER) [lindex $signal_layers 1]
@@ -128,22 +177,30 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+    if {![same_outline [lindex [dict get $before $name] 1] [[$inst getMaster] getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement
+if {!$vt_only} { detailed_placement }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 report_worst_slack -max
 report_worst_slack -min
 
 # the nets of every cell that is new, moved or resized lose their wires
 set changed 0
+set swapped_in_place 0
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[string match FILLER_* $name]} continue
     if {[dict exists $before $name] && [dict get $before $name] eq
         [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    # a threshold swap in place keeps the wires
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]
+        && [same_outline [lindex [dict get $before $name] 1] [[$inst getMaster] getName]]} {
+        incr swapped_in_place
+        continue
+    }
     incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -151,7 +208,9 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-utl::report "ECO $phase: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $changed cells new, moved or resized, [dict size $touched] nets to route again"
+set cells 0
+foreach inst [$block getInsts] { if {![string match FILLER_* [$inst getName]]} { incr cells } }
+utl::report "ECO $phase: [expr {$cells - [dict size $before]}] cells added, $changed cells new, moved or resized, $swapped_in_place swapped in place, [dict size $touched] nets to route again"
 
 write_touched [dict keys $touched]
 write_db $out/eco_$phase.odb

@@ -268,14 +268,51 @@ if {$tile_spef ne "" && $array_spef ne ""} {
     stitch_boundary $array_spef $tile_spef $out/boundary_${mode}_$corner.spef
     read_parasitics $out/boundary_${mode}_$corner.spef
 }
+# Drivers without parasitics are counted only where their net has a load: the tree builder's
+# dummy loads, unread inputs and tile outputs that the top leaves open drive no wire, and
+# their timing is not needed. Every listed name must be found.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set allowed [input UNANNOTATED 0]
 set unannotated 0
-foreach {whole count} [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation] { incr unannotated $count }
+set dangling 0
+set sections 0
+set first_loaded ""
+foreach line [split $annotation \n] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partial]} {
+        incr sections
+        set listing [expr {$partial eq "" ? "full" : "partial"}]
+        continue
+    }
+    if {$sections == 0} { fail "unparsed line in the parasitic annotation report: $line" }
+    set name [string trim $line]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $port] != 1} { fail "the parasitic annotation report names '$name', which the netlist lacks" }
+        set pin [sta::get_port_pin $port]
+    }
+    set loads 0
+    set net [$pin net]
+    if {$net ne "NULL" && $net ne ""} {
+        set iterator [$net pin_iterator]
+        while {[$iterator has_next]} { if {[[$iterator next] is_load]} { incr loads } }
+        $iterator finish
+    }
+    # a partially annotated driver always counts
+    if {$loads == 0 && $listing eq "full"} {
+        incr dangling
+    } else {
+        incr unannotated
+        if {$first_loaded eq ""} { set first_loaded $name }
+    }
+}
+if {$sections != 2} { fail "the parasitic annotation report has $sections of its two counts" }
+puts "parasitics: $dangling drivers without a load and without parasitics, $unannotated with loads"
 if {$tile_spef ne "" && $array_spef ne ""} {
-    if {$unannotated > $allowed} { fail "$unannotated drivers lack all or part of their parasitics (at most $allowed allowed)" }
+    if {$unannotated > $allowed} { fail "$unannotated drivers with loads lack all or part of their parasitics (at most $allowed allowed), first $first_loaded" }
     if {$unannotated} { puts "note: $unannotated drivers lack all or part of their parasitics" }
 }
 

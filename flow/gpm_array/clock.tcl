@@ -221,8 +221,31 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
 }
+# The tree builder clones the driver of a listed net, and every clock gate below it, where the
+# net's loads lie in clusters further apart than its longest wire, and moves each copy to its
+# cluster; it leaves a driver alone that is FIRM. The last build cloned the register tree's root
+# and four best_select gates: the copies sat far from the tap and the test-enable nets, whose
+# inputs then read up to 1.3 ns of slew, and one gated group came 100 ps late. The drivers are
+# therefore FIRM while the tree is built, and free again for legalization after it.
+set held_drivers {}
+foreach name $clock_nets {
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held_drivers $inst
+    }
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -no_insertion_delay -clk_nets [join $clock_nets]
+foreach inst $held_drivers { $inst setPlacementStatus PLACED }
+set clones {}
+foreach inst [$block getInsts] {
+    if {[string match clone_* [$inst getName]]} { lappend clones [$inst getName] }
+}
+if {[llength $clones]} { fail "the tree builder cloned [llength $clones] clock drivers: [lrange $clones 0 9]" }
+utl::report "clock drivers held during the tree build: [llength $held_drivers], clones: 0"
 set_propagated_clock [all_clocks]
 
 source flow/gpm_array/balance.tcl

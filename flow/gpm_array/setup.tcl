@@ -8,7 +8,9 @@ set synth_period 943
 
 # floorplan
 set core_margin 1.08
-# wide enough that rows remain beside the end tiles for the pass-through port buffers
+# wide enough that rows remain beside the end tiles for the pass-through port buffers; the
+# floorplan snaps it down to the macro step (1.728 um), to 10.368 um, since the specification
+# allows channels of 12 um at most and snapping up gave 12.096
 set die_margin 12.0
 set tile_channel 10.0
 set trunk_band 40.0
@@ -40,6 +42,8 @@ set sram_clock_buffer BUFx8_ASAP7_75t_R
 set cts_wire_layer M5
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10
+# hold repair at TT and SS after the FF one (cts_hold_phases_gpm_array in the Makefile)
+set cts_hold_slow_margin 5
 set arrival_window 30
 set tile_lead_ps 15
 set sram_lead_ps 20
