@@ -7,10 +7,10 @@ gpm_tile,core_area_um2,10014.7
 gpm_tile,die_area_um2,10461.1
 gpm_tile,excepted_endpoints,0
 gpm_tile,exceptions,2
-gpm_tile,hold_slack_ns,0.004385
+gpm_tile,hold_slack_ns,0.000941
 gpm_tile,period_ns,0.943
-gpm_tile,power_mw,14.5329
-gpm_tile,setup_slack_ns,-0.051839
+gpm_tile,power_mw,14.5521
+gpm_tile,setup_slack_ns,0.015254
 gpm_tile,synth_cells,36025
 gpm_tile,timed_endpoints,29454
 gpm_tile,wire_length_um,344105

@@ -110,23 +110,35 @@ The tile's routing stage is the previous landing's (its scripts did not change).
      - FF hold +4.38 ps, SS setup -51.84 ps
      - none needed
      - 
-   * - 2, setup at SS
+   * - 2, setup at SS (first attempt)
      - setup -51.84 ps, 174 endpoints below +15 ps
      - ``repair_timing`` to +15 ps on every endpoint, sizing and thresholds only: 11 cells sized up, 207 swapped
      - setup +15.08 ps
-   * - 2, route
+   * - 2, route (first attempt)
      - 507 touched nets
-     - whole-block route: 22,139, 5,348, 4,487, 624 and down to 1 violation by the 17th iteration, held at 1 for 25 more; stopped by hand at landing time
+     - whole-block route: 22,139, 5,348, 4,487, 624 and down to 1 violation by the 17th iteration, held at 1 for 25 more; stopped by hand; not used
      - not judged
+   * - 2, setup at SS (threshold swaps)
+     - setup -51.84 ps, hold at SS +14.07 ps
+     - every cell on a path below +15 ps one flavour faster, a pass at a time: 847 cells in the first pass (+4.85 ps), 8 in the second, none left in the third; 855 swaps, no cell added, moved or resized
+     - setup +15.11 ps, hold at SS +7.18 ps
+   * - 2, route (threshold swaps)
+     - 0 touched nets
+     - none: a swap keeps the cell's outline and pins, so the first round's wires stand
+     - 
 
-The first round's setup repair read +0.93 ps, and the extracted result -51.8 ps at ``ref_out_data[18]``: the nets that a repair changes lose their extracted parasitics and count without wire, so the second round aims 15 ps above zero (``eco_setup_margin``). In the second round's setup phase, ``repair_timing`` crashed twice (signal 11): once in rebuffering, which asked the global router for pin positions, and once when the global router was told of a changed cell, since the session had not routed globally. The phase now routes globally before it repairs and adds no buffers. The second round was run by hand from the first round's database with the committed scripts of its commit, and only its setup phase and route were run again after the crashes.
+The first round's setup repair read +0.93 ps, and the extracted result -51.8 ps at ``ref_out_data[18]``: the nets that a repair changes lose their extracted parasitics and count without wire, so the second round aims 15 ps above zero (``eco_setup_margin``). In the second round's first attempt, ``repair_timing`` crashed twice (signal 11): once in rebuffering, which asked the global router for pin positions, and once when the global router was told of a changed cell, since the session had not routed globally. The phase routes globally before it repairs and adds no buffers. Its sizing moved cells, so the whole block had to be routed again, and that route did not converge.
+
+From the second round on, the setup phase therefore swaps thresholds in place and nothing else (``eco_vt_round`` in flow/gpm_tile/setup.tcl, ``vt_swap_setup`` in flow/eco.tcl). The kit's RVT, LVT and SLVT flavours of a cell differ only in their implant layers, so a swap needs no new route, and the round's extracted parasitics stay valid: the phase's own timing is that of the routed database. The second round was run with the committed scripts of commit ``3c9d2db`` (its hold and setup phases and its route, the commands of the Makefile's ECO loop) on the first round's database and that round's extraction.
 
 Final database and sign-off
 ---------------------------
 
-**First round.** ``make tile-final`` on the first round's database wrote the final database, DEF, netlist, SPEF, abstract LEF, GDS and the Liberty views at SS, TT and FF, each corner in a session of its own. The final tile has 44,010 standard cells besides fill (RVT 41,511, LVT 2,253, SLVT 246, an SLVT share of 0.6%, ``make check-slvt-tile``).
+**First round.** ``make tile-final`` on the first round's database wrote the final database, DEF, netlist, SPEF, abstract LEF, GDS and the Liberty views at SS, TT and FF, each corner in a session of its own. ``signoff run signoff/gpm_tile.toml -j 4 --record`` on it ended in SIGNOFF FAIL on slack alone: output setup at SS -51.8 ps (15 of 551 endpoints, ``ref_out_data``) and setup at SS -41.0 ps (35 of 14,176, ``bc_data`` inputs), hold +4.4 ps. The output path that failed worst started at a ``ref_pipe`` register 31 ps before the mean arrival and spent 438 ps to the port against 355 ps of budget: clock to output 130 ps, then a long wire on M2 to M6 (36 fF) behind a BUFx3 and a BUFx2 (139 ps). The flow read the same figure from the final SPEF at SS alone (-51.84 ps).
 
-``signoff run signoff/gpm_tile.toml -j 4 --record`` ended in SIGNOFF FAIL with 22 checks passed. Routing, drc, lvs and electrical failed only because their rows in signoff/pending, written for the previous landing's database, no longer had anything under them; the rows are removed. Slack stays open:
+**Second round (threshold swaps), the tile's final database.** The final stage's commands (flow/final.tcl, then flow/views.tcl once for each corner) on the second round's database. The flow's report on the final SPEF: setup at SS +15.25 ps, hold at FF +0.06 ps, no electrical miss. The abstract LEF is identical to the first round's (same outline, pins and obstructions), since a swap changes no outline. The tile has 44,010 standard cells besides fill, 289 of them SLVT (0.7%, ``make check-slvt-tile``).
+
+``signoff run signoff/gpm_tile.toml -j 4 --record``: **SIGNOFF PASS gpm_tile**, 26 checks passed, none failed (lock, frozen, macros, antenna, rebuilt, levels, goals and record not applicable). Figures (runs/signoff.csv):
 
 .. list-table::
    :header-rows: 1
@@ -134,17 +146,19 @@ Final database and sign-off
    * - check
      - result
    * - slack
-     - output setup at SS -51.8 ps (15 of 551 endpoints, ``ref_out_data``), setup at SS -41.0 ps (35 of 14,176 endpoints, ``bc_data`` inputs); hold passes at every corner (worst +4.4 ps); 28 of 30 items pass
-   * - routing, drc, lvs, electrical
-     - pass (the deck ran on 36 of the die's 117 windows; 16,372 markers in 12 rules that stock blocks break too are not judged)
+     - setup at SS +15.3 ps, hold +0.9 ps (worst over the corners), 29,454 endpoints timed; 30 of 30 items
+   * - power
+     - 14.55 mW
+   * - drc
+     - passes; the deck ran on 36 of the die's 117 windows, and 16,372 markers in 12 rules that stock blocks break too are not judged (the command's own rule)
+   * - mutants
+     - pass; 93.3% of all and 95.0% of control mutants caught by the tile's own bench alone
    * - passed
-     - lock, placement, size, structure, grid, design, parasitics, corners, equiv, crossings, exceptions, clocks, constrained, sdc, coverage, rtl, bench (775 cycles for a 64x64 CU), gatesim, power (14.53 mW), ir, mutants, faults
+     - placement, size, grid, structure, design, equiv, lvs (metal and vias traced to the cells' pins; the kit has no LVS deck), parasitics, electrical, slack, corners, power, routing, crossings, coverage, exceptions, clocks, constrained, sdc, bench (775 cycles for a 64x64 CU), ir, rtl, gatesim, drc, mutants, faults
 
-The output path that fails worst starts at a ``ref_pipe`` register 31 ps before the mean arrival and spends 438 ps to the port, against 355 ps of budget: clock to output 130 ps, then a long wire on M2 to M6 (36 fF) behind a BUFx3 and a BUFx2 (139 ps). The input paths carry the tree stage's hold buffer and the ECO's delay cell in series behind the input buffer. The flow reads the same figures from the final SPEF at SS alone (-51.84 ps), so the flow's and sign-off's extraction agree here.
+Hold has +0.9 ps to spare: the swaps also sped up paths that hold binds. The project's flat timing check reads hold inside each tile too, on the same tile.
 
-The project's own checks on the first round's final database (``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb``): four-state reset simulation passes, ``check-targets-tile`` every target passes (outline 3:2, utilization 52.0%, pins on their edges and layers, 7,055 scan flops on four chains of 1,763 to 1,764), SLVT share 0.6%, and every one of the four chains shifts its pattern through (3,544 shift cycles).
-
-**Second round.** Its setup phase reached +15.08 ps by its own timing with 11 cells sized up and 207 swapped to a faster threshold, but its whole-block route (run with the top's routing and sign-off on the same machine) had one violation left after 42 iterations when it was stopped to land; it has no final database and no sign-off run. The tile's final database above is the first round's. That a second round closes the port paths is not shown.
+The project's own checks on this final database (``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb``) pass: four-state reset simulation, every floorplan and scan target (outline 3:2, utilization 52.0%, pins on their edges and layers, 7,055 scan flops on four chains of 1,763 to 1,764), SLVT share 0.7%, and every chain shifts its pattern through (3,544 shift cycles).
 
 .. image:: gpm_tile_final.png
 
