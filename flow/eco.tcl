@@ -1,6 +1,8 @@
 source flow/lib/common.tcl
 set out [stage_dir eco]
 set phase $::env(PHASE)
+# a hold phase lists the cells that it slows afresh (ECO_MODE=swap)
+if {$phase ne "setup"} { file delete -force $out/swapped_$phase.txt }
 
 # Last repairs on the routed database: hold at the fast and then at the slow corner, then
 # setup and the electrical limits at the slow one, each in a session of its own that reads the
@@ -48,7 +50,9 @@ if {[sta::worst_slack_cmd $check] >= [sta::time_ui_sta $margin] && $electrical =
     write_db $out/eco_$phase.odb
     exit
 }
-if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "report"} {
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "repair"}]
+if {$eco_mode ni {repair report swap}} { fail "ECO_MODE must be repair, report or swap, not '$eco_mode'" }
+if {$eco_mode eq "report"} {
     utl::report "ECO $phase: NOT REPAIRED, ECO_MODE=report passes the database on with the slack above"
     write_touched {}
     write_db $out/eco_$phase.odb
@@ -99,7 +103,55 @@ proc vt_variant {master step} {
 proc same_outline {old new} {
     return [expr {[regsub {_(R|L|SL)$} $old {}] eq [regsub {_(R|L|SL)$} $new {}]}]
 }
+# ECO_MODE=swap repairs by threshold swaps alone in every phase, for a level whose new route
+# would not finish in the time at hand: hold phases move every cell on a path below the hold
+# margin one flavour slower (the registers and blocks keep theirs), and the setup phase leaves
+# those cells alone. The cells that a hold phase slowed are listed in swapped_PHASE.txt.
+proc vt_swap_hold {margin} {
+    global out phase
+    set slowed {}
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set insts {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $margin] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set inst [$pin instance]
+                if {![$inst is_leaf]} continue
+                # registers, latches and clock gates keep their flavour
+                if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [get_property $inst ref_name]]} continue
+                dict set insts [get_full_name $inst] $inst
+            }
+        }
+        set count 0
+        dict for {name inst} $insts {
+            set slower [vt_variant [get_property $inst ref_name] -1]
+            if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} continue
+            replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+            dict set slowed $name 1
+            incr count
+        }
+        utl::report "threshold swap (hold) pass $pass: [dict size $insts] cells on paths below $margin ps, $count slowed"
+        report_worst_slack -min
+        if {$count == 0} break
+    }
+    set channel [open $out/swapped_$phase.txt w]
+    foreach name [dict keys $slowed] { puts $channel $name }
+    close $channel
+    utl::report "threshold swaps (hold): [dict size $slowed] cells slowed"
+}
 proc vt_swap_setup {margin} {
+    global out eco_mode
+    set held {}
+    if {$eco_mode eq "swap"} {
+        foreach hold_phase {hold hold_slow} {
+            if {![file exists $out/swapped_$hold_phase.txt]} continue
+            set channel [open $out/swapped_$hold_phase.txt]
+            foreach name [split [string trim [read $channel]] \n] { if {$name ne ""} { dict set held $name 1 } }
+            close $channel
+        }
+    }
     set swapped 0
     for {set pass 1} {$pass <= 4} {incr pass} {
         set insts {}
@@ -114,6 +166,7 @@ proc vt_swap_setup {margin} {
         }
         set count 0
         dict for {name inst} $insts {
+            if {[dict exists $held $name]} continue
             set master [get_property $inst ref_name]
             set faster [vt_variant $master 1]
             if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} continue
@@ -139,10 +192,16 @@ if {![info exists eco_hold_margin]} { set eco_hold_margin [dict create hold $hol
 
 # The routed cells stay where they are: they are locked while the new cells are legalized. A
 # round of threshold swaps alone moves nothing, and keeps the fillers.
-set vt_only [expr {$phase eq "setup" && [info exists eco_vt_round] && $eco_round >= $eco_vt_round}]
+set vt_only [expr {$eco_mode eq "swap" || ($phase eq "setup" && [info exists eco_vt_round] && $eco_round >= $eco_vt_round)}]
 if {!$vt_only} { remove_fillers }
 switch $phase {
-    hold - hold_slow { mend_hold [dict get $eco_hold_margin $phase] }
+    hold - hold_slow {
+        if {$vt_only} {
+            vt_swap_hold [dict get $eco_hold_margin $phase]
+        } else {
+            mend_hold [dict get $eco_hold_margin $phase]
+        }
+    }
     setup {
         # Nets that the repair changes lose their extracted parasitics and count without wire,
         # so it aims eco_setup_margin above zero, at every failing endpoint. With extracted
@@ -167,7 +226,9 @@ switch $phase {
         # (scan_en reached clock gates' test enables at 1.6 ns on the routed top), so the held
         # ports are released for the electrical repair. Nets that the repair changes have no
         # extracted parasitics here, hence the margins.
-        if {$electrical} {
+        if {$electrical && $eco_mode eq "swap"} {
+            utl::report "ECO setup: $electrical electrical violations NOT REPAIRED, ECO_MODE=swap adds no cell"
+        } elseif {$electrical} {
             dict for {port value} [held_ports] { unset_case_analysis [get_ports $port] }
             repair_design -slew_margin 20 -cap_margin 20
         }
