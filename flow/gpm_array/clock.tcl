@@ -221,6 +221,22 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
 }
+# The clock gates come first on their trees, so their enables meet the gates' setup some 440 ps
+# ahead of the registers that they gate; with the synthesized RVT gate (73 ps of setup at SS)
+# the first best_select gate missed that check by 38 ps after the tree. Every gate takes the
+# SLVT flavour of the same cell (same outline and pins, 35 to 41 ps of setup), before the tree
+# is built and balanced, so that the balance counts its delay.
+set fast_gate [[ord::get_db] findMaster $clock_gate_fast_cell]
+if {$fast_gate eq "NULL"} { fail "no master $clock_gate_fast_cell" }
+set swapped_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    $inst swapMaster $fast_gate
+    incr swapped_gates
+}
+set clock_gate_cell $clock_gate_fast_cell
+utl::report "clock gates swapped to $clock_gate_fast_cell: $swapped_gates"
+
 # The tree builder clones the driver of a listed net, and every clock gate below it, where the
 # net's loads lie in clusters further apart than its longest wire, and moves each copy to its
 # cluster; it leaves a driver alone that is FIRM. The last build cloned the register tree's root
@@ -237,8 +253,11 @@ foreach name $clock_nets {
         lappend held_drivers $inst
     }
 }
+# The held drivers stay where placement put them, some far from their loads (the root of the
+# reg_clk free registers read 481 ps of slew at the tree's first buffer), so the tree builder
+# buffers the long wires from each root to its tree (-repair_clock_nets).
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -sink_clustering_enable -no_insertion_delay -clk_nets [join $clock_nets]
+    -sink_clustering_enable -no_insertion_delay -repair_clock_nets -clk_nets [join $clock_nets]
 foreach inst $held_drivers { $inst setPlacementStatus PLACED }
 set clones {}
 foreach inst [$block getInsts] {

@@ -33,7 +33,7 @@ set sram_step_y 2.16
 # outline
 set tile_pitch [snap [expr {$tile_width + $tile_channel}] $step_x up]
 set channel [expr {$tile_pitch - $tile_width}]
-set end_margin [snap $die_margin $step_x down]
+set end_margin [snap $die_margin $step_x up]
 set die_width [expr {8 * $tile_width + 7 * $channel + 2 * $end_margin}]
 set sram_y [snap [expr {$core_margin + $south_band}] $sram_step_y up]
 set tile_y [snap [expr {$sram_y + $sram_height + $trunk_band}] $step_y]

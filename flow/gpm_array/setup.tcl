@@ -9,8 +9,9 @@ set synth_period 943
 # floorplan
 set core_margin 1.08
 # wide enough that rows remain beside the end tiles for the pass-through port buffers; the
-# floorplan snaps it down to the macro step (1.728 um), to 10.368 um, since the specification
-# allows channels of 12 um at most and snapping up gave 12.096
+# floorplan snaps it up to the macro step (1.728 um), to 12.096 um. Snapped down to 10.368 um,
+# within the specification's 12 um, the top's first global route had not ended after 55 minutes
+# (about 10 before), with the pass-through buffers of 513 bits in each end band.
 set die_margin 12.0
 set tile_channel 10.0
 set trunk_band 40.0
@@ -40,6 +41,8 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set cts_wire_layer M5
+# the clock gates' flavour on the tree (flow/gpm_array/clock.tcl)
+set clock_gate_fast_cell ICGx1_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10
 # hold repair at TT and SS after the FF one (cts_hold_phases_gpm_array in the Makefile)
@@ -68,4 +71,7 @@ set route_global_options {-resistance_aware}
 # none of which the placement stage's repair saw: slew is repaired again at global route.
 set route_repair_design 1
 # eco
-# the ECO mends hold to hold_margin at both corners
+# In ECO_MODE=swap the extracted parasitics stay valid, so small margins serve: 5 ps for setup,
+# and hold at FF and SS to 5 ps.
+set eco_setup_margin 5
+set eco_hold_margin [dict create hold 5 hold_slow 5]
