@@ -38,6 +38,10 @@ cts_hold_phases_gpm_array := hold_TT hold_SS
 # level whose repairs would not finish in the time at hand; ECO_MODE_LEVEL (ECO_MODE_gpm_array)
 # sets it for one level. The mode counts among the stage's inputs.
 ECO_MODE ?= repair
+# The top swaps thresholds in place (swap): repair mode adds buffers, after which the ECO's
+# detailed route reroutes the whole block (DRT-1231 on untouched nets, seen on the tile), as long
+# again as the top's first route.
+ECO_MODE_gpm_array ?= swap
 eco_mode = $(or $(ECO_MODE_$(1)),$(ECO_MODE))
 build/%/eco/mode: FORCE
 	@mkdir -p $(@D)
