@@ -190,9 +190,25 @@ foreach inst [$block getInsts] {
 
 if {![info exists eco_hold_margin]} { set eco_hold_margin [dict create hold $hold_margin hold_slow $hold_margin] }
 
+# Once the block is routed globally in the session, the resizer drops the extracted parasitics
+# for wire-load models (EST-0027) unless it is given the global route's. On the tile's first
+# round the wire-load models read -54.5 ps of setup as +13.5 ps, the global route's as +13.7 ps,
+# so the tile swaps thresholds from its first round (eco_vt_round), on the extraction.
+proc global_parasitics {} {
+    global signal_layers clock_layers fastroute_script
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    set ::env(MIN_ROUTING_LAYER) [lindex $signal_layers 0]
+    set ::env(MAX_ROUTING_LAYER) [lindex $signal_layers 1]
+    set ::env(MIN_CLK_ROUTING_LAYER) [lindex $clock_layers 0]
+    source $fastroute_script
+    global_route -congestion_iterations 30 -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 # The routed cells stay where they are: they are locked while the new cells are legalized. A
 # round of threshold swaps alone moves nothing, and keeps the fillers.
 set vt_only [expr {$eco_mode eq "swap" || ($phase eq "setup" && [info exists eco_vt_round] && $eco_round >= $eco_vt_round)}]
+set legalize [expr {!$vt_only}]
 if {!$vt_only} { remove_fillers }
 switch $phase {
     hold - hold_slow {
@@ -213,12 +229,7 @@ switch $phase {
         if {$vt_only} {
             vt_swap_setup $eco_setup_margin
         } elseif {[sta::worst_slack_cmd max] < [sta::time_ui_sta $eco_setup_margin]} {
-            set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-            set ::env(MIN_ROUTING_LAYER) [lindex $signal_layers 0]
-            set ::env(MAX_ROUTING_LAYER) [lindex $signal_layers 1]
-            set ::env(MIN_CLK_ROUTING_LAYER) [lindex $clock_layers 0]
-            source $fastroute_script
-            global_route -congestion_iterations 30 -allow_congestion
+            global_parasitics
             repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
                 -skip_buffer_removal -skip_gate_cloning -skip_buffering
         }
@@ -229,6 +240,13 @@ switch $phase {
         if {$electrical && $eco_mode eq "swap"} {
             utl::report "ECO setup: $electrical electrical violations NOT REPAIRED, ECO_MODE=swap adds no cell"
         } elseif {$electrical} {
+            # new buffers need legal sites, also in a round of swaps
+            if {$vt_only} {
+                remove_fillers
+                set legalize 1
+            }
+            # repair_design on the global route's parasitics stopped in RSZ-0074 (a tree from
+            # the global routes that missed a pin), so it runs on the extraction, unrouted
             dict for {port value} [held_ports] { unset_case_analysis [get_ports $port] }
             repair_design -slew_margin 20 -cap_margin 20
         }
@@ -242,7 +260,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-if {!$vt_only} { detailed_placement }
+if {$legalize} { detailed_placement }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 report_worst_slack -max
 report_worst_slack -min

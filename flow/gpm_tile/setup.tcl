@@ -57,7 +57,8 @@ set eco_hold_margin [dict create hold 10 hold_slow 5]
 # The ECO's setup repair aims 15 ps above zero: on the first round's parasitics it read +0.9 ps,
 # and the extracted result -51.8 ps at ref_out, where a net that it changed counted without wire.
 set eco_setup_margin 15
-# From the second round on, setup is repaired by threshold swaps in place alone. The second
-# round's sizing (+15.1 ps by its own timing) needed the whole block routed again, and that
-# route held one violation for 25 iterations; swaps keep the first round's clean wires.
-set eco_vt_round 2
+# Setup is repaired by threshold swaps in place alone, on the extracted parasitics. Sizing in a
+# second round (+15.1 ps by its own timing) needed the whole block routed again, and that route
+# held one violation for 25 iterations; swaps keep the round's clean wires. Sizing in the first
+# round ran on a global route's parasitics, which read +13.7 ps where the extraction read -54.5.
+set eco_vt_round 1
