@@ -71,3 +71,61 @@ The project's checks on the final top: ``make checks-array`` four-state reset, t
 .. image:: gpm_array_final.png
 
 The final top, drawn by ``scripts/layout_boxes.tcl`` and ``scripts/layout_image.py`` from ``build/gpm_array/final/final.odb``: the eight tiles in a row along the north, the twelve SRAMs below the middle, cells coloured by unit as in ``gpm_array_final.legend``.
+
+Next build of the top (commit ``c84e6bf``), lost before routing
+----------------------------------------------------------------
+
+After the records above, the top was built again with ``make array-final BLOCK_VIEWS=<folder> ECO_MODE_gpm_array=swap THREADS=11`` and the scripts of commit ``c84e6bf``, from the floorplan on, with copies of the signed-off tile's LEF, Liberty views and GDS in the folder. The build machine was replaced while this build was in its route stage, and its databases and logs were lost with it. The figures below were read from its floorplan and clock-tree stages before that; nothing of it was routed, extracted or signed off, so the rows of signoff/pending still describe the build above. The SRAM's view is typical only, so every SRAM-related figure is an estimate.
+
+End channels
+~~~~~~~~~~~~
+
+The end margin from each die edge to the end tile is snapped up to the 1.728 um step that keeps the tiles' pins on the top's tracks: 12.096 um, over the specification's 12 um channel limit (``channel_widths`` in signoff/pending). Snapped down instead, to 10.368 um, the top was built to the route stage, whose first global route had not ended after 55 minutes (the previous landing's took about 10). A global route of that tree database by hand, with the route stage's layers and options and three congestion iterations, ended with a total overflow of 136,708, in the end bands and over the end tiles, where the nets of the 513 pass-through bits on each side were pushed out of the narrower band. The floorplan went back to 12.096 um, and the top was built again from the floorplan.
+
+Clock tree
+~~~~~~~~~~
+
+Three changes to ``flow/gpm_array/clock.tcl``, each from a report of the previous build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - result
+   * - the drivers of every net given to the tree builder are FIRM while it runs
+     - the tree builder clones a listed net's driver and every clock gate below it where the loads lie in clusters further apart than its longest wire, and moves each copy to its cluster; it leaves a FIRM driver alone. The previous tree had clones of the register root and four ``best_select`` gates, with 1.07 ns of slew at the root clone's input and one gated group 100 ps late
+     - 61 drivers held, no clone (the script now fails on a clone)
+   * - ``-repair_clock_nets``
+     - a held root stays where placement put it; the root of the ``reg_clk`` free registers then read 481 ps of slew at its tree's first buffer
+     - 11 buffers on 8 long root wires; no clock pin left over the slew limit after the tree
+   * - clock gates in their SLVT flavour (``ICGx1_ASAP7_75t_SL``, 49 gates), before the tree is built and balanced
+     - a gate comes first on its tree, some 440 ps ahead of the registers it gates, so its enable has the shortest time; the first ``best_select`` gate missed its 73 ps setup (RVT, SS) by 38 ps after the tree
+     - the same cell's outline and pins with 35 to 41 ps of setup
+
+Hold after the tree is now repaired at TT and SS too, each in a session of its own after the FF repair (``cts_hold_phases_gpm_array`` in the Makefile), since the previous top's sign-off read hold misses at TT and SS on the tile inputs that the FF repair had passed. After the tree's repairs, on placement parasitics: setup -3.76 ps (TNS -4.95 ps), hold -2.30 ps at SS in the last (setup) phase's session; 87 data pins over the slew limit, left to the route stage's repair. Hold buffers: 5,463 at FF, 141 at TT, 1 at SS.
+
+Arrivals after the tree, in ps (mean, and for the top's registers also the earliest and latest), from ``flow/gpm_array/balance.tcl``; the tiles count at their clock pins plus the insertion delay that their views give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - tile registers
+     - top ``clk`` registers
+     - ``reg_clk`` registers
+     - SRAMs
+   * - SS
+     - 889.9
+     - 934.1 (842.0 to 983.5)
+     - 896.9 (869.6 to 905.2)
+     - 937.7 (928.5 to 943.6)
+   * - FF
+     - 525.6
+     - 532.7 (482.2 to 581.4)
+     - 545.1 (521.3 to 552.6)
+     - 527.1 (517.9 to 537.9)
+
+The top's registers are 44.3 ps later than the tiles' at SS: the balance climbs the register root up the trunk while the registers are late, and had reached the top of the trunk at +58.8 ps (less the 15 ps lead). Every group of the top is delayed to its latest one, the first ``best_select`` gate's, whose registers lie far apart and whose tree is deep. The SRAMs stand 3.6 ps after the top's registers at SS, not on the early side.
+
+In the build above (tree 4, before the drivers were held and the gates swapped) the top's registers sat 10.3 ps ahead of the tiles at SS and 22.1 ps ahead at FF. In this build they sat 44.3 ps behind the tiles at SS. Between the two builds the drivers were held, the gates swapped and the tile's views renewed, and which of these moved the registers was not separated. The broadcast registers that launch ``bc_data`` into the tiles are top ``clk`` registers. The global route of this build read -131.0 ps of setup before repair and -88.4 ps after it (1,723 endpoints, at the tiles' ``bc_data`` pins and the enable of the first ``best_select`` gate). Delaying the tiles' clock pins to meet the top's registers would take the same time from the pass-through paths at the ports (tile 0's ``ref_in`` inputs, which missed hold above, and tile 7's ``ref_out`` outputs, which missed setup), so the balance of the top's own groups has to change instead. That is open.

@@ -96,7 +96,7 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 after the ECO's route; sign-off routing, drc and lvs pass
      - 44,010 cells
      - tile_route.rst
-   * - tile ECO round 2
+   * - tile ECO round 2, first attempt
      - tile
      - ECO route, stopped with 1 violation
      - +15.1 by the setup phase's own timing
@@ -105,6 +105,16 @@ One row per run that decided something. Timing is at SS with the specification's
      - 
      - 1 after 42 iterations
      - 
+     - tile_route.rst
+   * - tile ECO round 2, threshold swaps, and final
+     - tile
+     - final database, GDS, views; SIGNOFF PASS
+     - +15.3 (sign-off, SS)
+     - 0
+     - +0.9 (sign-off)
+     - none
+     - 0; sign-off routing, drc and lvs pass
+     - 44,010 cells, 0.7% SLVT
      - tile_route.rst
    * - array tree 4, route and final
      - top
@@ -116,3 +126,23 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 after the detailed router
      - 54,392 cells besides the tiles and SRAMs
      - array_route.rst
+   * - array tree 5 (drivers held), lost before routing
+     - top
+     - global route; databases lost with the build machine
+     - -3.76 after the tree's repairs; -88.4 at global route after repair
+     - 
+     - -2.30 at SS after the tree's repairs
+     - not read
+     - not run
+     - 
+     - array_route.rst
+   * - tile rebuild from an empty build folder, ECO by swaps from round 1
+     - tile
+     - final database, GDS, views; SIGNOFF FAIL (slack, electrical)
+     - +14.9 (sign-off, SS)
+     - 
+     - -0.9 at FF (sign-off, 1 endpoint)
+     - none
+     - 0 after the ECO's route; sign-off routing, drc and lvs pass
+     - 44,009 cells, 0.7% SLVT
+     - tile_route.rst

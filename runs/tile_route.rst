@@ -160,6 +160,61 @@ Hold has +0.9 ps to spare: the swaps also sped up paths that hold binds. The pro
 
 The project's own checks on this final database (``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb``) pass: four-state reset simulation, every floorplan and scan target (outline 3:2, utilization 52.0%, pins on their edges and layers, 7,055 scan flops on four chains of 1,763 to 1,764), SLVT share 0.7%, and every chain shifts its pattern through (3,544 shift cycles).
 
+Rebuild from an empty build folder
+----------------------------------
+
+The build machine was replaced, and the tile was built again by make from an empty build folder (``make tile``, 8 threads). Synthesis, floorplan, scan, placement, tree and route gave the same figures as the records above: 36,025 cells after synthesis, +0.49 ps of setup and +1.89 ps of hold at global route, and the detailed router's 19,643, 4,175, 3,308, 111, 1, 1 and 0 violations. The route stage took 2,956 s.
+
+The ECO's first round then departed from the record. Its hold phases added the same 1,498 delay cells, but the setup phase, as committed since ``ee87b23``, routed the block globally before ``repair_timing``, and the resizer then dropped the extracted parasitics for wire-load models::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+
+The phase read -54.50 ps on the extraction and +13.5 ps after the global route, resized one cell, and left all 35 slew misses. The earlier first round, which had repaired to +0.93 ps, had run without the global route, so the signed-off tile above could not be rebuilt from the committed scripts. With ``estimate_parasitics -global_routing`` added, the repair read +13.7 ps, and ``repair_design`` stopped in RSZ-0074 (a tree from the global routes that missed a pin). The tile now swaps thresholds for setup from its first round (``eco_vt_round 1``), on the extraction, and the slew repair runs on the extraction without a global route; its new buffers are legalized also in a round of swaps. The rebuild with commit ``a2c9452``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round, phase
+     - on the round's SPEF before
+     - repair
+     - after, by the phase's own timing
+   * - 1, hold at FF
+     - hold -20.17 ps
+     - 1,498 delay cells, as before
+     - hold +10.01 ps
+   * - 1, setup and electrical at SS
+     - setup -54.50 ps, 35 electrical misses
+     - 498 threshold swaps in one pass; ``repair_design``: 30 buffers on 22 nets, 3 cells resized
+     - setup +15.14 ps, hold at SS +9.30 ps
+   * - 1, route
+     - 2,923 touched nets
+     - whole-block route, 0 violations after 15 iterations (22,216, 4,814, 4,205, 421 and down to 0)
+     - 
+   * - 2, hold at FF and SS
+     - FF hold +2.80 ps, SS setup -34.11 ps
+     - none needed
+     - 
+   * - 2, setup at SS
+     - setup -34.11 ps
+     - 457 swaps in two passes (445 cells), no cell added or moved
+     - setup +15.04 ps, hold at SS +10.47 ps
+   * - 2, route
+     - 0 touched nets
+     - none
+     - 
+
+The ECO stage took 3,557 s. The final stage's report on the final SPEF: setup at SS +14.38 ps, hold at FF +0.11 ps. The tile has 44,009 standard cells besides fill, 293 of them SLVT (0.7%).
+
+``signoff run signoff/gpm_tile.toml -j 4 --record`` on it: **SIGNOFF FAIL gpm_tile**, 25 checks passed, slack and electrical failed (frozen, macros, antenna, rebuilt, levels, goals and record not applicable). Setup at SS +14.9 ps, power 14.57 mW. The two misses are at FF:
+
+* hold -0.88 ps at one endpoint, ``u_survivor_rank.low_carry[2]`` QN straight into the scan input of ``g_lane[0].u_coarse_lane.g_sum[3].middle_sum[0]``. The launching flip-flop is SDFHx1 in LVT: the second round's setup swaps took it there after the round's hold phases had checked hold (+2.80 ps at FF). A flip-flop also launches its chain neighbour's scan input on a path with no logic, so a swapped flip-flop takes its clock-to-output gain straight off that hold path.
+* slew 0.3242 ns at 8 pins (at most 0.32 ns), 7 of them C1 inputs of OA222 cells and one a placement buffer's input. The ECO counts electrical misses at SS alone, where none remained.
+
+Both misses stand in signoff/pending (``gpm_tile:slack``, ``gpm_tile:electrical``). The fix that follows from them is in the ECO: setup swaps that leave flip-flops alone, and an electrical count at FF with a swap of each over-slew driver to a faster flavour. Each changes the first round too, so the tile's ECO, route and sign-off would run again (about 2 h here); that did not fit in this landing, and was not run.
+
+The project's own checks on it pass: ``make checks-tile`` (four-state reset, 18 floorplan and scan targets passed with routed wires not inspected, SLVT 0.7%, every chain shifts its pattern through in 3,544 cycles) and ``make check-tile-bench`` (six runs, coarse end to survivors ready in 32 cycles).
+
 .. image:: gpm_tile_final.png
 
-The final tile, cells coloured by unit as in ``gpm_tile_final.legend``; the delay cells of the ECO are among the unnamed logic.
+The rebuilt final tile, cells coloured by unit as in ``gpm_tile_final.legend``; the delay cells of the ECO are among the unnamed logic.

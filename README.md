@@ -6,7 +6,7 @@
 
 The picture is the final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The block is not signed off.** Both levels reach final databases and GDS, and `signoff run` has judged both (runs/signoff.csv, runs/tile_route.rst, runs/array_route.rst). The tile now fails on slack alone, at its port paths at SS; every other check passes on it. The top fails on slack, electrical, clocks and macros, whose cause is named under State. The figures below come from the runs named, made with the scripts of commit `6b38c65` for the tile and of commits `e1865bb` (tree and route) and `ee87b23` (ECO and final, by hand) for the top; the project's checks ran at commit `6e8823a`; the SRAM's view is typical only, so every SRAM-related figure is an estimate.
+**The block is not signed off.** The tile rebuilt by make from an empty build folder with the scripts of commit `a2c9452` gives SIGNOFF FAIL on two near misses at FF, hold by 0.9 ps at one endpoint and slew by 4.2 ps at 8 pins, with 25 checks passed (runs/tile_route.rst, runs/signoff.csv). An earlier tile had given SIGNOFF PASS, but its first ECO round ran with scripts older than those committed, and the rebuild showed that the committed round was faulty. The top is not signed off either. Its last routed build, made with the scripts of commits `e1865bb` (tree and route) and `ee87b23` (ECO and final, by hand) on an earlier tile, fails sign-off on slack, electrical, clocks and macros, and its drc was not judged (runs/array_route.rst). A later build of the top with the scripts of commit `c84e6bf` was lost with the build machine before routing. The project's checks of the top ran at commit `6e8823a`. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -14,33 +14,35 @@ The picture is the final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cell
 | coarse-pass end to survivors ready | at most 40 cycles | 32 cycles | `make check-tile-bench` |
 | coverage, lines and branches | at least 90% each | tile 100% and 100%, top 100% and 99.6% | `signoff run signoff/NAME.toml --only coverage` (in `make ci`) |
 | mutants caught | 26 of 30, 14 of 20 in control | pass at both levels; tile: 93.3% and 95.0% by its own bench alone | `signoff run` of each level |
-| setup, 5% OCV, SS | slack at least 0 | tile -51.8 ps (output setup, 15 of 551 `ref_out_data` endpoints) and -41.0 ps (35 of 14,176, `bc_data` inputs); top -153.2 ps (786 of 25,202 endpoints, `best_select`), output setup -80.0 ps | `signoff run` of each level |
-| hold, 5% OCV | slack at least 0 | tile passes (worst +4.4 ps); top -36.7 ps at TT, -23.9 ps at SS (`ref_in_data` into tile 0, 11 and 4 endpoints), FF passes | same |
-| DRC and routing rules | 0 | tile passes; top routing passes, drc was still being judged when this landing was made | same |
-| slew | at most 0.32 ns | tile passes; top 1.073 ns at SS (130 pins; the worst at a clone of a clock root buffer) | same |
+| setup, 5% OCV, SS | slack at least 0 | tile +14.9 ps (29,454 endpoints timed); top -153.2 ps (786 of 25,202 endpoints, `best_select`), output setup -80.0 ps | `signoff run` of each level |
+| hold, 5% OCV | slack at least 0 | tile -0.9 ps at FF (1 of 14,176 endpoints, a scan input), SS and TT pass; top -36.7 ps at TT, -23.9 ps at SS (`ref_in_data` into tile 0, 11 and 4 endpoints), FF passes | same |
+| DRC and routing rules | 0 | tile passes; top routing passes, its drc was not judged | same |
+| slew | at most 0.32 ns | tile 0.3242 ns at FF (8 pins), SS and TT pass; top 1.073 ns at SS (130 pins; the worst at a clone of a clock root buffer) | same |
 | clock slew, port skew | 60 ps, 5% of the period | tile passes; top 78.3 ps at TT (18 pins), port skew 54.0 ps at SS (214 of 424 port registers) | same |
-| power and IR | limits of the specification | tile passes (14.53 mW); top power and IR pass; IR drop of each tile instance at 1.25 times the peak: worst 1.868% of the supply (at most 3.00%), `make check-ir-tiles` | same |
-| clock arrival window | 30 ps | register means 128.4 ps apart at SS (814.3 to 942.7 ps) and 93.9 ps at FF (462.0 to 555.8 ps), from the `reg_clk` registers to tile 5 | `make check-clock-window` |
-| SLVT share of instances | at most 35% | tile 0.6%, top 3.0%, final databases | `make check-slvt-tile`, `make check-slvt-array` |
+| power and IR | limits of the specification | tile passes (14.57 mW); top power and IR pass; IR drop of each tile instance at 1.25 times the peak: worst 1.868% of the supply (at most 3.00%), on the earlier tile | same, and `make check-ir-tiles` |
+| clock arrival window | 30 ps | register means 128.4 ps apart at SS and 93.9 ps at FF, from the `reg_clk` registers to tile 5 | `make check-clock-window` |
+| SLVT share of instances | at most 35% | tile 0.7% (293 of 44,009), top 3.0% | `make check-slvt-tile`, `make check-slvt-array` |
 | channel widths | at most 12 um | 11.124 um between tiles, 12.096 um from each die edge to the end tile | `make check-channels` |
 | scan | four equal chains a tile, every chain shifts | tile: 1,763 to 1,764 flip-flops, every chain shifts on the final tile; top: four chains of 14,104 to 14,112 flip-flops through the eight tiles, three of 2,160 to 2,161 and the `reg_clk` chain of 42, every chain shifts on the final top | `make check-scan-tile`, `make check-scan-array` |
 | BIST on the final netlist | passes, detects a corrupted word | passes; a stuck bit in SRAM 5 word 90 is reported | `make check-bist-gates` |
-| tile size | 48,000 cells | 36,025 after synthesis, 44,010 on the final database | `make tile-synth`, runs/tile_route.rst |
+| tile size | 48,000 cells | 36,025 after synthesis, 44,009 on the final database | `make tile-synth`, `make check-slvt-tile` |
 | top size | 28,000 cells | 30,017 after synthesis, 54,392 on the final database | `make array-synth`, `make check-slvt-array` |
 
 ## State
 
 RTL freeze is declared at commit `4e583cf`: later RTL changes need a reason from a report, a review or a failing test. Since then only flow, constraints, scripts and documents have changed.
 
-Closed in this landing: no stage writes a database after extraction any more (extraction reorders the wires in memory, which had broken the routing, drc and lvs of both levels' final databases); the ECO extracts once a round, repairs hold at FF and SS and setup and slew at SS without routing, and routes once; the tile's hold misses; the top's clock nets have names of their own, so its final netlist reads, and structure, crossings, equiv, rtl, gatesim, parasitics and power pass on it; the top's `reg_clk` balance (the copy's length is searched: -0.7 ps at SS, +13.3 ps at FF against `clk` at the tree); BIST on the final netlist.
+Closed in this landing:
+- the tile rebuilt from an empty build folder by `make tile` reproduced the earlier tile's stages through routing exactly, and showed that the ECO's first round, as committed, repaired setup on wire-load parasitics (it read -54.5 ps as +13.5 ps). The ECO now swaps thresholds for setup from the first round on the extraction, and its slew repair runs on the extraction too. The rebuilt tile gives SIGNOFF FAIL on the two FF misses above (25 checks pass), and the project's tile checks pass (four-state reset, 18 floorplan and scan targets, SLVT 0.7%, scan shift of four chains, tile bench)
+- `make signoff` runs the tile's sign-off and checks beside the top's layout, at fixed thread counts, and records both sign-off runs
+- the top's ECO swaps thresholds by default (`ECO_MODE_gpm_array`)
 
 Open, each in signoff/pending with its figure:
-- the tile's port paths at SS: setup on `bc_data` inputs and output setup on `ref_out`, where the port registers' clock offsets and long wires on the `ref_out` side leave too little of the budget; a second ECO round that sized 218 cells on the first round's extraction (+15.1 ps by its own timing) was stopped in its route with one violation left
-- the top's clock tree: the tree builder cloned the root buffer of the top's register tree (`clone_1_clktrunk_register`, 1.07 ns of slew at its input) and the first-level clock gate of `best_select`, whose clone `clone_1` puts 10 registers 100 ps late; read from the tree stage's report (which already showed it) and the failing paths, this is the likely cause of the top's setup miss in `best_select`, its clock slew and its worst slew miss, not yet proven by a rebuilt tree
-- the top was placed, balanced and routed against the previous landing's tile views; the tile's new abstract differs in its implant outlines (`macros`) and its new timing views move the tiles' clock arrival (clock window 93.9 ps at FF); the top's ECO ran in report mode, so its extracted hold misses stand
-- the channel from each die edge to the end tile is 12.096 um, over the 12 um limit
-- the project's flat timing across the hierarchy: its SPEF join left 4,709 drivers without parasitics in the one case run (func at SS), so it fails without a timing figure; the other three cases were stopped to give sign-off the memory
-- `make signoff` has not run from a clean checkout to a verdict: this landing ran the stages and the sign-off command level by level, and a clean run takes longer than the time at hand
+- the tile's hold at FF (-0.9 ps at one scan input, behind a flip-flop that a setup swap took to LVT after the hold check) and slew at FF (0.3242 ns at 8 pins, where the ECO counts electrical misses at SS alone); the fix is named in runs/tile_route.rst and was not run
+- the top's slack, electrical, clocks and macros rows, all from the routed build of commits `e1865bb` and `ee87b23`, whose tree builder had cloned the register root and a `best_select` gate. The next build (commit `c84e6bf`) held the drivers and cloned nothing, but put the top's registers 44.3 ps behind the tiles at SS, and its global route read -88.4 ps after repair at the tiles' `bc_data` pins; it was lost before routing (runs/array_route.rst)
+- the clock arrival window, the end channels (12.096 um against 12 um), flat timing across the hierarchy (4,709 drivers without parasitics in its one case), and placed timing of the top
+- the top's drc has not been judged, and its `levels` item has not been judged since the tile passed
+- `make signoff` has not run to a verdict: a run from a clean clone was stopped when it found the ECO fault above, and a whole run takes longer than the time at hand (tile about 2.5 h, top about 3.5 h to final here)
 
 ## Use
 
