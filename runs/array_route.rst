@@ -129,3 +129,29 @@ Arrivals after the tree, in ps (mean, and for the top's registers also the earli
 The top's registers are 44.3 ps later than the tiles' at SS: the balance climbs the register root up the trunk while the registers are late, and had reached the top of the trunk at +58.8 ps (less the 15 ps lead). Every group of the top is delayed to its latest one, the first ``best_select`` gate's, whose registers lie far apart and whose tree is deep. The SRAMs stand 3.6 ps after the top's registers at SS, not on the early side.
 
 In the build above (tree 4, before the drivers were held and the gates swapped) the top's registers sat 10.3 ps ahead of the tiles at SS and 22.1 ps ahead at FF. In this build they sat 44.3 ps behind the tiles at SS. Between the two builds the drivers were held, the gates swapped and the tile's views renewed, and which of these moved the registers was not separated. The broadcast registers that launch ``bc_data`` into the tiles are top ``clk`` registers. The global route of this build read -131.0 ps of setup before repair and -88.4 ps after it (1,723 endpoints, at the tiles' ``bc_data`` pins and the enable of the first ``best_select`` gate). Delaying the tiles' clock pins to meet the top's registers would take the same time from the pass-through paths at the ports (tile 0's ``ref_in`` inputs, which missed hold above, and tile 7's ``ref_out`` outputs, which missed setup), so the balance of the top's own groups has to change instead. That is open.
+
+Tree on the rebuilt tile's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was started again with ``make array THREADS=11`` at commit ``a2c9452``, on the views of the tile rebuilt in runs/tile_route.rst. Its tree stage held 62 drivers and cloned none. The register root climbed the trunk four times (+306.6, +279.2, +171.1, +85.3 and then +36.1 ps at SS against the tiles less the 15 ps lead), and ``reg_clk`` took 4 copied buffers and 8 delay cells. Arrivals from ``flow/gpm_array/balance.tcl``, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - tile registers
+     - top ``clk`` registers
+     - ``reg_clk`` registers
+     - SRAMs
+   * - SS
+     - 890.4
+     - 911.8 (858.9 to 949.8)
+     - 893.0 (880.0 to 934.2)
+     - 912.8 (902.3 to 918.8)
+   * - FF
+     - 525.8
+     - 524.8 (503.7 to 566.1)
+     - 536.7 (526.7 to 567.8)
+     - 516.9 (509.5 to 523.4)
+
+The register means lie 21.4 ps apart at SS and 11.9 ps at FF, within the 30 ps window at the tree stage, on placement parasitics; ``make check-clock-window`` reads the final database and has not run on this build. The SRAMs stand 1.0 ps after the top's registers at SS and 7.9 ps ahead at FF. After the tree's repairs (setup at SS, hold at FF with 6,095 buffers, at TT with none, at SS with one, then setup again): setup -16.92 ps and hold +11.03 ps at SS. The route stage was running when this landing was made.

@@ -146,3 +146,13 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 after the ECO's route; sign-off routing, drc and lvs pass
      - 44,009 cells, 0.7% SLVT
      - tile_route.rst
+   * - array tree 6, on the rebuilt tile's views
+     - top
+     - clock tree; route running at landing
+     - -16.9 after the tree's repairs
+     - 
+     - +11.0 at SS after the tree's repairs
+     - not routed
+     - not run
+     - 
+     - array_route.rst

@@ -39,7 +39,7 @@ Closed in this landing:
 
 Open, each in signoff/pending with its figure:
 - the tile's hold at FF (-0.9 ps at one scan input, behind a flip-flop that a setup swap took to LVT after the hold check) and slew at FF (0.3242 ns at 8 pins, where the ECO counts electrical misses at SS alone); the fix is named in runs/tile_route.rst and was not run
-- the top's slack, electrical, clocks and macros rows, all from the routed build of commits `e1865bb` and `ee87b23`, whose tree builder had cloned the register root and a `best_select` gate. The next build (commit `c84e6bf`) held the drivers and cloned nothing, but put the top's registers 44.3 ps behind the tiles at SS, and its global route read -88.4 ps after repair at the tiles' `bc_data` pins; it was lost before routing (runs/array_route.rst)
+- the top's slack, electrical, clocks and macros rows, all from the routed build of commits `e1865bb` and `ee87b23`, whose tree builder had cloned the register root and a `best_select` gate. The next build (commit `c84e6bf`) held the drivers and cloned nothing, but put the top's registers 44.3 ps behind the tiles at SS, and its global route read -88.4 ps after repair at the tiles' `bc_data` pins; it was lost before routing. Built again on the rebuilt tile's views, the tree put the register means 21.4 ps apart at SS and 11.9 ps at FF, with setup -16.9 ps after the tree's repairs; its route was running at landing (runs/array_route.rst)
 - the clock arrival window, the end channels (12.096 um against 12 um), flat timing across the hierarchy (4,709 drivers without parasitics in its one case), and placed timing of the top
 - the top's drc has not been judged, and its `levels` item has not been judged since the tile passed
 - `make signoff` has not run to a verdict: a run from a clean clone was stopped when it found the ECO fault above, and a whole run takes longer than the time at hand (tile about 2.5 h, top about 3.5 h to final here)
