@@ -42,8 +42,27 @@ proc write_touched {names} {
 set check [expr {$phase eq "setup" ? "max" : "min"}]
 if {![info exists eco_setup_margin]} { set eco_setup_margin 0 }
 set margin [expr {$phase eq "setup" ? $eco_setup_margin : $hold_margin / 2.0}]
-set electrical [expr {$phase eq "setup" ? [electrical_violations] : 0}]
-utl::report "ECO $phase: $electrical electrical violations"
+# Electrical misses are counted in every phase, each at its own corner, and repaired in the setup
+# phase: the rebuilt tile's sign-off read 0.3242 ns of slew at FF (limit 0.32) at 8 pins of one
+# 89-load net that met the limit at SS, where alone the ECO had counted them.
+set electrical [electrical_violations]
+set channel [open $out/electrical_$phase.txt w]
+puts $channel $electrical
+close $channel
+utl::report "ECO $phase: $electrical electrical violations at $corner"
+if {$phase eq "setup"} {
+    foreach earlier {hold} {
+        if {![file exists $out/electrical_$earlier.txt]} { fail "ECO setup: no electrical count of phase $earlier" }
+        set channel [open $out/electrical_$earlier.txt]
+        set count [string trim [read $channel]]
+        close $channel
+        if {![string is integer -strict $count]} { fail "ECO setup: unreadable electrical count '$count' of phase $earlier" }
+        incr electrical $count
+    }
+    utl::report "ECO setup: $electrical electrical violations at SS and FF"
+} else {
+    set electrical 0
+}
 if {[sta::worst_slack_cmd $check] >= [sta::time_ui_sta $margin] && $electrical == 0} {
     utl::report "ECO $phase: nothing to repair"
     write_touched {}
@@ -161,6 +180,11 @@ proc vt_swap_setup {margin} {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port]} continue
                 set inst [$pin instance]
+                # registers, latches and clock gates keep their flavour: each register also launches
+                # its chain neighbour's scan input on a path without logic, whose hold the faster
+                # flavour would take off after the hold phases have checked it (the rebuilt tile's
+                # sign-off read -0.9 ps at FF so), and a clock gate's flavour moves its clock
+                if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [get_property $inst ref_name]]} continue
                 dict set insts [get_full_name $inst] $inst
             }
         }
