@@ -21,6 +21,7 @@
     "rtl/search_ctrl.sv",
     "rtl/subblock_sum.sv",
     "rtl/bcast_launch.sv",
+    "rtl/bcast_stage.sv",
     "rtl/best_select.sv",
     "rtl/reg_block.sv",
     "rtl/mbist.sv",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. Every finding was fixed in the plan. Rows R1 to R14 come from the review of the first plan, rows S1 to S5 from a second review of the revised plan, and rows S6 to S9 from faults found later, during implementation.
+The plan was reviewed before design work began, by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it step by step (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards), recomputed its budgets, and reported only faults that they could show with a failing case. Every finding was fixed in the plan. Rows R1 to R14 come from the review of the first plan, rows S1 to S5 from a second review of the revised plan, and rows S6 to S10 from faults found later, during implementation.
 
 Bench runs are those of the top-level testbench, and ``gpm_tile_tb`` is the tile testbench. Timing, crossings, power and IR are checks of the sign-off, and the flat timing, clock-arrival, IR-per-tile and four-state reset checks are the project's own scripts.
 
@@ -129,5 +129,10 @@ Bench runs are those of the top-level testbench, and ``gpm_tile_tb`` is the tile
      - serious
      - The broadcast and pass-through registers hang on branches of their own that are set 13 to 20 ps ahead of the mean at FF, which stays inside the port-register window of 47 ps at both corners. Setup and hold are repaired one corner a session.
      - the tile's hold and setup after the tree and after routing (runs/tile_route.rst), and the port-register window in the sign-off's clocks check
+   * - S10
+     - The flop-to-flop broadcast from ``bcast_launch`` to the tiles left less than the plan's 15% of the period once placed: 0.0 ps of setup slack at SS after the top's tree, on placement parasitics, with the broadcast registers clocked about 110 ps after the tiles' registers, and -144.1 ps at the first global route (1,708 endpoints, all at tiles' ``bc_`` pins).
+     - serious
+     - The plan's fallback: ``bcast_stage``, one register stage for each half of the row, held by a placement region at the quarter point of its half, so that every tile still sees each beat in the same cycle, one cycle later than before. A result leaves one cycle later; the sustained 64x64 run takes 775 cycles between results against 773 before.
+     - top bench (all runs), the top's setup at global route and at sign-off (runs/array_route.rst)
 
 The review found that the following hold as planned: the pin room on every tile edge next to the straps, the channels of 10 um between tiles, the budget of 800 cycles for a 64x64 CU with six candidates, the 40 cycles allowed for the survivors (32 are used), and the IR split of 0.6% and 1.8%.

@@ -99,6 +99,9 @@ The top holds the error maps, reads them twice for each search, broadcasts what 
    * - ``bcast_launch``
      - top
      - broadcast registers and the repeated bus to the eight tiles
+   * - ``bcast_stage`` x2
+     - top
+     - one register stage of the broadcast for each half of the tile row, at its quarter point
    * - ``best_select``
      - top
      - collection of the refined survivors, comparison tree with a compare stage and a select stage per level, two result slots
@@ -139,7 +142,7 @@ Search sequence
 
 A CU is loaded into one buffer while the CU before it is searched from the other. The buffers swap when the loading buffer holds a complete CU, the searching buffer has been released by its last refine read, and a result slot is free (:doc:`interface`, section Error stream). A search then runs as follows:
 
-1. ``search_ctrl`` reads every subblock of the CU in raster order, one subblock of all candidates per cycle. ``subblock_sum`` forms the six sums, and ``bcast_launch`` sends them to the tiles as the coarse pass.
+1. ``search_ctrl`` reads every subblock of the CU in raster order, one subblock of all candidates per cycle. ``subblock_sum`` forms the six sums, and ``bcast_launch`` sends them, through the two ``bcast_stage`` registers, to the tiles as the coarse pass.
 2. Each coarse lane accumulates its mode's area-weighted sums. After the last beat, ``survivor_rank`` forms the 30 pair costs of each mode, 2 per lane and cycle over 15 cycles. A pipelined tree picks the best of the 16 new costs in each cycle, and a one-cycle merge loop folds them into the held survivors. The tile then pulses ``sv_coarse_done``.
 3. When every tile has reported, ``search_ctrl`` reads the same words again and ``bcast_launch`` sends the full subblocks of all six candidates as the refine pass.
 4. Each refine unit replaces the band estimate of its survivor with the exact split wherever the survivor's line crosses a subblock, and the tile returns its refined records.
@@ -367,7 +370,7 @@ At 470 ps the row end fails even before the arrival difference is counted (955 p
 Broadcast
 ~~~~~~~~~
 
-The broadcast runs flop to flop from ``bcast_launch``, between the SRAMs at the centre of the die, to ``bcast_in`` at the south edge of each tile, through repeaters. The wire to the end tiles is about 480 to 570 um. It has the 680 ps outside budget of ``bc_`` and is checked by flat timing. If placed timing leaves this path less than 15% of the period of slack (141 ps), a register stage is added at the quarter points of the row for all tiles alike, so every tile still sees the same beat in the same cycle.
+The broadcast runs flop to flop from ``bcast_launch``, between the SRAMs at the centre of the die, to ``bcast_in`` at the south edge of each tile, through repeaters. The wire to the end tiles is about 480 to 570 um. It has the 680 ps outside budget of ``bc_`` and is checked by flat timing. If placed timing leaves this path less than 15% of the period of slack (141 ps), a register stage is added at the quarter points of the row for all tiles alike, so every tile still sees the same beat in the same cycle. Placed timing left it 0.0 ps after the top's tree and -144.1 ps at the first global route (:doc:`design_review`, row S10), so the stage is in: ``bcast_stage``, one for each half of the row, each held by an inclusive placement region 48 um wide in the trunk band at the quarter point of its half. ``bcast_launch`` drives the two stages, and each stage drives the ``bc_`` pins of its four tiles, at most about 1.5 tile pitches away.
 
 Clock trunk
 ~~~~~~~~~~~

@@ -118,16 +118,28 @@ module gpm_array
   logic [1:0]                      launch_height;
   logic [2:0]                      launch_count;
 
-  logic                 bc_valid;
-  logic                 bc_refine;
-  logic                 bc_first;
-  logic                 bc_last;
-  logic [3:0]           bc_sb_x;
-  logic [3:0]           bc_sb_y;
-  logic [1:0]           bc_width;
-  logic [1:0]           bc_height;
-  logic [2:0]           bc_cand_count;
-  logic [BCAST_W-1:0]   bc_data;
+  // the broadcast as launched, and after the stage of each half of the row (0 west, 1 east)
+  logic                 launch_bc_valid;
+  logic                 launch_bc_refine;
+  logic                 launch_bc_first;
+  logic                 launch_bc_last;
+  logic [3:0]           launch_bc_sb_x;
+  logic [3:0]           launch_bc_sb_y;
+  logic [1:0]           launch_bc_width;
+  logic [1:0]           launch_bc_height;
+  logic [2:0]           launch_bc_cand_count;
+  logic [BCAST_W-1:0]   launch_bc_data;
+
+  logic                 bc_valid      [2];
+  logic                 bc_refine     [2];
+  logic                 bc_first      [2];
+  logic                 bc_last       [2];
+  logic [3:0]           bc_sb_x       [2];
+  logic [3:0]           bc_sb_y       [2];
+  logic [1:0]           bc_width      [2];
+  logic [1:0]           bc_height     [2];
+  logic [2:0]           bc_cand_count [2];
+  logic [BCAST_W-1:0]   bc_data       [2];
 
   // tile returns
   logic [NUM_TILES-1:0]            sv_coarse_done;
@@ -324,17 +336,46 @@ module gpm_array
     .launch_count  (launch_count),
     .refine_data   (search_data),
     .coarse_sums   (coarse_sums),
-    .bc_valid      (bc_valid),
-    .bc_refine     (bc_refine),
-    .bc_first      (bc_first),
-    .bc_last       (bc_last),
-    .bc_sb_x       (bc_sb_x),
-    .bc_sb_y       (bc_sb_y),
-    .bc_width      (bc_width),
-    .bc_height     (bc_height),
-    .bc_cand_count (bc_cand_count),
-    .bc_data       (bc_data)
+    .bc_valid      (launch_bc_valid),
+    .bc_refine     (launch_bc_refine),
+    .bc_first      (launch_bc_first),
+    .bc_last       (launch_bc_last),
+    .bc_sb_x       (launch_bc_sb_x),
+    .bc_sb_y       (launch_bc_sb_y),
+    .bc_width      (launch_bc_width),
+    .bc_height     (launch_bc_height),
+    .bc_cand_count (launch_bc_cand_count),
+    .bc_data       (launch_bc_data)
   );
+
+  // one broadcast stage at the quarter point of each half of the tile row
+  for (genvar h = 0; h < 2; h++) begin : g_bcast_stage
+    bcast_stage u_bcast_stage (
+      .clk           (core_clk),
+      .rst           (core_rst),
+      .scan_en       (scan_en),
+      .in_valid      (launch_bc_valid),
+      .in_refine     (launch_bc_refine),
+      .in_first      (launch_bc_first),
+      .in_last       (launch_bc_last),
+      .in_sb_x       (launch_bc_sb_x),
+      .in_sb_y       (launch_bc_sb_y),
+      .in_width      (launch_bc_width),
+      .in_height     (launch_bc_height),
+      .in_cand_count (launch_bc_cand_count),
+      .in_data       (launch_bc_data),
+      .bc_valid      (bc_valid[h]),
+      .bc_refine     (bc_refine[h]),
+      .bc_first      (bc_first[h]),
+      .bc_last       (bc_last[h]),
+      .bc_sb_x       (bc_sb_x[h]),
+      .bc_sb_y       (bc_sb_y[h]),
+      .bc_width      (bc_width[h]),
+      .bc_height     (bc_height[h]),
+      .bc_cand_count (bc_cand_count[h]),
+      .bc_data       (bc_data[h])
+    );
+  end
 
   best_select u_best_select (
     .clk           (core_clk),
@@ -373,16 +414,16 @@ module gpm_array
       .scan_en        (scan_en),
       .scan_in        (tile_scan[t]),
       .scan_out       (tile_scan[t+1]),
-      .bc_valid       (bc_valid),
-      .bc_refine      (bc_refine),
-      .bc_first       (bc_first),
-      .bc_last        (bc_last),
-      .bc_sb_x        (bc_sb_x),
-      .bc_sb_y        (bc_sb_y),
-      .bc_width       (bc_width),
-      .bc_height      (bc_height),
-      .bc_cand_count  (bc_cand_count),
-      .bc_data        (bc_data),
+      .bc_valid       (bc_valid[t / (NUM_TILES / 2)]),
+      .bc_refine      (bc_refine[t / (NUM_TILES / 2)]),
+      .bc_first       (bc_first[t / (NUM_TILES / 2)]),
+      .bc_last        (bc_last[t / (NUM_TILES / 2)]),
+      .bc_sb_x        (bc_sb_x[t / (NUM_TILES / 2)]),
+      .bc_sb_y        (bc_sb_y[t / (NUM_TILES / 2)]),
+      .bc_width       (bc_width[t / (NUM_TILES / 2)]),
+      .bc_height      (bc_height[t / (NUM_TILES / 2)]),
+      .bc_cand_count  (bc_cand_count[t / (NUM_TILES / 2)]),
+      .bc_data        (bc_data[t / (NUM_TILES / 2)]),
       .sv_coarse_done (sv_coarse_done[t]),
       .sv_valid       (sv_valid[t]),
       .sv_mode        (sv_mode[t*N*6 +: N*6]),

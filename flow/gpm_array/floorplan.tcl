@@ -131,3 +131,31 @@ foreach name $south position [edge_slots [llength $south] {M3 M5} x $low_x $high
     place_edge_pin $name $layer south $x
 }
 check_pins_placed
+
+# The broadcast stages (bcast_stage) sit at the quarter points of the tile row, one for each half,
+# in the trunk band between the SRAM row and the tiles. Each bit of a stage drives the same pin
+# of four tiles, so wire length alone would leave it anywhere between its first and fourth tile,
+# at the end nearest the launch registers; an inclusive region holds it at the quarter point,
+# 1.5 tile pitches from the farthest of its tiles' centres.
+set stage_width 48.0
+set stage_low_y [expr {$sram_y + $sram_height + 2 * $macro_halo}]
+set stage_high_y [expr {$tile_y - 2 * $macro_halo}]
+for {set half 0} {$half < 2} {incr half} {
+    set centre_x [expr {$end_margin + (4 * $half + 2) * $tile_pitch - $channel / 2}]
+    set region [odb::dbRegion_create $block bcast_stage_$half]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region \
+        [expr {round(($centre_x - $stage_width / 2) * $dbu)}] [expr {round($stage_low_y * $dbu)}] \
+        [expr {round(($centre_x + $stage_width / 2) * $dbu)}] [expr {round($stage_high_y * $dbu)}]
+    set group [odb::dbGroup_create $region bcast_stage_$half]
+    set prefix [format {g_bcast_stage\[%d\].u_bcast_stage.} $half]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] != 0} continue
+        $group addInst $inst
+        incr count
+    }
+    if {$count == 0} { fail "no instance of $prefix for the broadcast stage region" }
+    utl::report [format "broadcast stage %d: %d instances in %.1f to %.1f um by %.1f to %.1f um" $half $count \
+        [expr {$centre_x - $stage_width / 2}] [expr {$centre_x + $stage_width / 2}] $stage_low_y $stage_high_y]
+}
