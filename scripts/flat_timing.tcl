@@ -287,6 +287,11 @@ foreach line [split $annotation \n] {
         continue
     }
     if {$sections == 0} { fail "unparsed line in the parasitic annotation report: $line" }
+    # a partial driver's unannotated loads, listed below it
+    if {[string match "  *" $line]} {
+        if {$listing ne "partial"} { fail "unparsed line in the parasitic annotation report: $line" }
+        continue
+    }
     set name [string trim $line]
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
@@ -294,13 +299,12 @@ foreach line [split $annotation \n] {
         if {[llength $port] != 1} { fail "the parasitic annotation report names '$name', which the netlist lacks" }
         set pin [sta::get_port_pin $port]
     }
+    # Loads are counted on the whole connected net, since a pin's own net stops at the tile
+    # boundary and a top port has none; either would pass a loaded driver as dangling.
     set loads 0
-    set net [$pin net]
-    if {$net ne "NULL" && $net ne ""} {
-        set iterator [$net pin_iterator]
-        while {[$iterator has_next]} { if {[[$iterator next] is_load]} { incr loads } }
-        $iterator finish
-    }
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} { if {[[$iterator next] is_load]} { incr loads } }
+    $iterator finish
     # a partially annotated driver always counts
     if {$loads == 0 && $listing eq "full"} {
         incr dangling
