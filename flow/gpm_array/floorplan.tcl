@@ -136,7 +136,9 @@ check_pins_placed
 # in the trunk band between the SRAM row and the tiles. Each bit of a stage drives the same pin
 # of four tiles, so wire length alone would leave it anywhere between its first and fourth tile,
 # at the end nearest the launch registers; an inclusive region holds it at the quarter point,
-# 1.5 tile pitches from the farthest of its tiles' centres.
+# 1.5 tile pitches from the farthest of its tiles' centres. The legalizer keeps other cells out
+# of the region and reaches about 27 um, so the region is no wider than 54 um: at 64 um it could
+# not move 62 repair buffers out of the middle (DPL-0036).
 set stage_width 48.0
 set stage_low_y [expr {$sram_y + $sram_height + 2 * $macro_halo}]
 set stage_high_y [expr {$tile_y - 2 * $macro_halo}]

@@ -14,7 +14,10 @@ set core_margin 1.08
 # (about 10 before), with the pass-through buffers of 513 bits in each end band.
 set die_margin 12.0
 set tile_channel 10.0
-set trunk_band 40.0
+# The broadcast stages at the quarter points double the bus between each stage and the centre
+# (launch to stage, and stage to the inner tiles), some 1,600 wires across the band with the
+# survivor returns. At 40 um the first global route of the staged bus did not converge.
+set trunk_band 60.0
 set south_band 30.0
 set sram_channel 15.12
 set macro_halo 2.0
