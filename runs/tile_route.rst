@@ -211,9 +211,52 @@ The ECO stage took 3,557 s. The final stage's report on the final SPEF: setup at
 * hold -0.88 ps at one endpoint, ``u_survivor_rank.low_carry[2]`` QN straight into the scan input of ``g_lane[0].u_coarse_lane.g_sum[3].middle_sum[0]``. The launching flip-flop is SDFHx1 in LVT: the second round's setup swaps took it there after the round's hold phases had checked hold (+2.80 ps at FF). A flip-flop also launches its chain neighbour's scan input on a path with no logic, so a swapped flip-flop takes its clock-to-output gain straight off that hold path.
 * slew 0.3242 ns at 8 pins (at most 0.32 ns), 7 of them C1 inputs of OA222 cells and one a placement buffer's input. The ECO counts electrical misses at SS alone, where none remained.
 
-Both misses stand in signoff/pending (``gpm_tile:slack``, ``gpm_tile:electrical``). The fix that follows from them is in the ECO: setup swaps that leave flip-flops alone, and an electrical count at FF with a swap of each over-slew driver to a faster flavour. Each changes the first round too, so the tile's ECO, route and sign-off would run again (about 2 h here); that did not fit in this landing, and was not run.
+Both misses stand in signoff/pending (``gpm_tile:slack``, ``gpm_tile:electrical``). The fix that follows from them is in the ECO: setup swaps that leave flip-flops alone, and an electrical count at FF with a swap of each over-slew driver to a faster flavour. Each changes the first round too. The fix and its run follow below.
 
 The project's own checks on it pass: ``make checks-tile`` (four-state reset, 18 floorplan and scan targets passed with routed wires not inspected, SLVT 0.7%, every chain shifts its pattern through in 3,544 cycles) and ``make check-tile-bench`` (six runs, coarse end to survivors ready in 32 cycles).
+
+ECO with registers left alone and slew counted at FF
+---------------------------------------------------
+
+Commit ``da9f441`` changes the ECO in two ways. Setup swaps leave registers, latches and clock gates in their flavour, since each register also launches its chain neighbour's scan input on a path without logic. Electrical misses are counted in every phase at its own corner, and the FF count joins the SS count in the setup phase, where ``repair_design`` runs with its 20% margins. ``make tile THREADS=8`` ran the ECO and final stages again on the unchanged route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round, phase
+     - on the round's SPEF before
+     - repair
+     - after, by the phase's own timing
+   * - 1, hold at FF
+     - hold -20.17 ps, 13 electrical misses at FF
+     - 1,498 delay cells, as before
+     - hold +10.01 ps
+   * - 1, setup and electrical at SS
+     - setup -54.50 ps, 35 electrical misses at SS
+     - 393 threshold swaps in two passes, no register among them; ``repair_design``: 30 buffers on 22 nets, 3 cells resized
+     - setup +15.14 ps
+   * - 1, route
+     - 2,978 touched nets
+     - whole-block route, 0 violations after 15 iterations (22,216, 4,814, 4,205, 421 and down to 0)
+     - 
+   * - 2, hold at FF and SS
+     - FF hold +4.47 ps, 8 electrical misses at FF; SS none
+     - none needed
+     - 
+   * - 2, setup and electrical at SS
+     - setup -34.11 ps, 8 electrical misses (FF)
+     - 393 swaps in two passes; ``repair_design``: 14 buffers on 14 nets
+     - setup +15.02 ps, hold at SS +7.68 ps
+   * - 2, route
+     - 26 touched nets
+     - whole-block route, 0 violations after 13 iterations (22,441, 5,137, 4,499 and down to 0)
+     - 
+
+The ECO stage took 7,795 s, with two whole-block routes. The final stage's report on the final SPEF: setup at SS +5.74 ps, hold at FF +0.44 ps. The tile has 44,023 standard cells besides fill, 304 of them SLVT (0.7%). Its abstract is identical to that of the ``a2c9452`` build; the timing views differ.
+
+The first ``signoff run signoff/gpm_tile.toml -j 4 --record`` on it passed every timing and electrical item and failed slack and electrical only because their rows in signoff/pending had nothing left under them: setup at SS +6.0 ps, hold +2.55 ps (29,454 endpoints timed), power 14.54 mW. The rows were removed, and the second run, ``signoff run signoff/gpm_tile.toml -j 4 --record``, gave **SIGNOFF PASS gpm_tile**, 27 checks passed (frozen, macros, antenna, rebuilt, levels, goals and record not applicable), with the same figures (runs/signoff.csv).
+
+The project's own checks on the final database pass: ``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb`` (four-state reset, every floorplan and scan target with routed wires not inspected, SLVT 0.7%, every chain shifts its pattern through in 3,544 cycles) and ``make check-tile-bench`` (coarse end to survivors ready in 32 cycles).
 
 .. image:: gpm_tile_final.png
 
