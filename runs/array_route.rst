@@ -155,3 +155,43 @@ The top was started again with ``make array THREADS=11`` at commit ``a2c9452``, 
      - 516.9 (509.5 to 523.4)
 
 The register means lie 21.4 ps apart at SS and 11.9 ps at FF, within the 30 ps window at the tree stage, on placement parasitics; ``make check-clock-window`` reads the final database and has not run on this build. The SRAMs stand 1.0 ps after the top's registers at SS and 7.9 ps ahead at FF. After the tree's repairs (setup at SS, hold at FF with 6,095 buffers, at TT with none, at SS with one, then setup again): setup -16.92 ps and hold +11.03 ps at SS. The route stage was running when this landing was made.
+
+Broadcast stage
+---------------
+
+The route stage of the build above (commit ``a2c9452``) stopped in its global route's timing repair with GRT-0183 (heap underflow on a net of the repair). Before the repair, the global route read -144.1 ps of setup at SS, with 1,708 failing endpoints, all at tiles' ``bc_`` pins:
+
+.. code-block:: text
+
+   0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -144.092 | -114195.6 | -87048.6 | 1708 | g_tile\[0\].u_tile/bc_data[251]
+
+After the tree the same path had met with 0.0 ps to spare, on placement parasitics and after the tree's repairs, with the broadcast registers clocked at 1,004 ps against the tiles' mean of 890 ps at SS. The plan adds a register stage at the row's quarter points when placed timing leaves the flop-to-flop broadcast less than 15% of the period (141 ps), and that condition held. The RTL now has ``bcast_stage`` (commit ``e28a353``), one for each half of the row. This is an RTL change after the freeze, made for the report above. The top bench passes all 17 runs (``signoff run signoff/gpm_array.toml --only bench,rtl``), and the sustained 64x64 run takes 775 cycles between results, against 773 before. In the bench's sustained run, a monitor that was added for one run and not committed read 21 cycles from the last refine read to the result, against the 32 that the interface allows.
+
+Each stage is held at its quarter point by an inclusive placement region. In the first placement the regions held only the stages' clock gates, because the scan swap makes new flip-flop instances. Placement then spread the stage registers over 302 to 674 um. The swap now gives each group its flip-flops back by name (commit ``c8e2644``), and the registers lie in their regions (260 to 302 um and 802 to 840 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - after placement (ideal clock)
+     - after the tree's repairs
+     - global route
+   * - trunk band 40 um, regions 48 um wide
+     - -244.8 ps, ``core_rst`` into the stages' synchronous reset; 49,629 cells placed
+     - setup +0.17 ps, hold +5.41 ps at SS; 6,023 hold buffers at FF
+     - not converged: its congestion iterations ran for over 50 minutes, and the stage was stopped
+   * - trunk band 60 um, regions 64 um wide
+     - stopped in detailed placement (DPL-0036, 62 repair buffers in the middle of a region)
+     -
+     -
+   * - trunk band 60 um, regions 48 um wide
+     - -172.4 ps, ``core_rst`` into the stages' synchronous reset
+     - setup +0.03 ps, hold +7.58 ps at SS; 7,729 hold buffers at FF (-2.15 ps left at FF in that session)
+     - GR_RESULT
+
+Arrivals after the first build's tree, in ps, from ``flow/gpm_array/balance.tcl``: tile registers 884.3 at SS and 522.8 at FF, the top's ``clk`` registers 882.2 and 498.0, ``reg_clk`` registers 867.0 and 505.0, SRAMs 872.7 and 486.7, so the register means lay 17.3 ps apart at SS and 24.8 ps at FF on placement parasitics. The stage groups came at 890.2 and 886.9 ps at SS, and the launch registers at 877.7 ps.
+
+A stage away from the launch registers doubles the bus between itself and the centre: the launch-to-stage wires run beside the stage-to-tile wires of the two inner tiles of its half. With the survivor returns, that is some 1,600 wires across a band of 40 um, whose horizontal layers (M2, M4 and M6, after the global router's derating) hold about 42 tracks a micron. A diagnostic global route of the first build's tree database with two congestion iterations and without the resistance-aware option did not end either. The trunk band is now 60 um (commit ``6a8049f``), the die 257.3 um tall instead of 240.0 um, and the bump feed points were generated again for the new grid.
+
+In the build with the 60 um band, the tree put the register means at 896.3 ps for the tiles, 889.8 ps for the top's ``clk`` registers and 874.8 ps for ``reg_clk`` at SS (21.5 ps apart), and at 532.8, 505.6 and 522.1 ps at FF (27.2 ps apart), within the 30 ps window on placement parasitics. The SRAMs came at 881.4 ps at SS and 493.8 ps at FF, ahead of the registers.
+

@@ -156,3 +156,48 @@ One row per run that decided something. Timing is at SS with the specification's
      - not run
      - 
      - array_route.rst
+   * - tile ECO again, registers left in their flavour and slew counted at FF
+     - tile
+     - final database, GDS, views; SIGNOFF PASS
+     - +6.0 (sign-off, SS)
+     - 
+     - +2.55 (sign-off)
+     - none
+     - 0 after the ECO's two routes; sign-off routing, drc and lvs pass
+     - 44,023 cells, 0.7% SLVT
+     - tile_route.rst
+   * - array with the broadcast stage, trunk band 40 um
+     - top
+     - clock tree; global route stopped unconverged after 50 minutes
+     - -244.8 after placement (ideal clock); +0.17 after the tree's repairs
+     - 
+     - +5.41 at SS after the tree's repairs
+     - not converged
+     - not run
+     - 49,629 cells placed
+     - array_route.rst
+   * - array with the broadcast stage, trunk band 60 um, regions 64 um wide
+     - top
+     - placement, stopped in the legalizer (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - array_route.rst
+   * - array with the broadcast stage, trunk band 60 um, regions 48 um wide
+     - top
+     - clock tree; route running at landing
+     - -172.4 after placement (ideal clock); +0.03 after the tree's repairs
+     - 
+     - +7.58 at SS after the tree's repairs
+     - see array_route.rst
+     - not run
+     - 
+     - array_route.rst
+
+RTL freeze
+----------
+
+RTL freeze was declared at commit ``4e583cf``. The broadcast stage (``bcast_stage``, commit ``e28a353``) is the one RTL change since, made for the top's global-route report of -144.1 ps at the tiles' ``bc_`` pins (array_route.rst, section Broadcast stage), as the plan provides. The freeze stands at commit ``e28a353``.
