@@ -407,7 +407,7 @@ The utilization is low because two wide buses cross the tile. The pass-through p
 Top
 ~~~
 
-The eight tiles sit in one row along the north edge, all in orientation R0, tile 0 at the west end. The channels between them are 10.854 um wide (at most 12 um), with 10.368 um at each end, so the die is 8 x 123.93 + 7 x 10.854 + 2 x 10.368 plus the core margins, 1088.154 um wide. The tile origins lie on a grid of 1.728 um by 8.64 um, a common multiple of the site, the rows and the M3 to M7 track pitches, so every tile pin lands on a track of the top. Below the row, a band of about 40 um carries the broadcast trunk and its repeaters from the centre outward and the survivor returns inward. Below the band the twelve SRAMs sit in one row at the centre, in pairs whose pin edges face each other across a logic channel (one SRAM of each pair mirrored), with the read data path and the broadcast launch between them. Each pair holds the two buffers of one candidate, so a candidate's read data comes from the same channel whichever buffer is searched. ``reg_block`` and ``mbist`` sit to one side of the SRAMs, and the ingest and result logic at the centre near their pins on the south edge. The tile row (82.35 um), the band (39.12 um), the SRAM row (84 um) and the logic band below it (31.3 um) give a die 238.95 um tall.
+The eight tiles sit in one row along the north edge, all in orientation R0, tile 0 at the west end. The channels between them are 10.854 um wide (at most 12 um), with 10.368 um at each end, so the die is 8 x 123.93 + 7 x 10.854 + 2 x 10.368 plus the core margins, 1088.154 um wide. The tile origins lie on a grid of 1.728 um by 8.64 um, a common multiple of the site, the rows and the M3 to M7 track pitches, so every tile pin lands on a track of the top. Below the row, a band of about 60 um carries the broadcast trunk and its repeaters from the centre outward, the two broadcast stages at the quarter points, and the survivor returns inward. It was planned at 40 um and widened once the stages doubled the bus between each stage and the centre. Below the band the twelve SRAMs sit in one row at the centre, in pairs whose pin edges face each other across a logic channel (one SRAM of each pair mirrored), with the read data path and the broadcast launch between them. Each pair holds the two buffers of one candidate, so a candidate's read data comes from the same channel whichever buffer is searched. ``reg_block`` and ``mbist`` sit to one side of the SRAMs, and the ingest and result logic at the centre near their pins on the south edge. The tile row (83.43 um), the band (56.4 um, the tile row's origin snapped to the 8.64 um grid), the SRAM row and the logic band below it give a die 257.31 um tall.
 
 .. list-table::
    :header-rows: 1

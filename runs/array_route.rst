@@ -187,11 +187,24 @@ Each stage is held at its quarter point by an inclusive placement region. In the
    * - trunk band 60 um, regions 48 um wide
      - -172.4 ps, ``core_rst`` into the stages' synchronous reset
      - setup +0.03 ps, hold +7.58 ps at SS; 7,729 hold buffers at FF (-2.15 ps left at FF in that session)
-     - GR_RESULT
+     - a diagnostic global route (3 congestion iterations, the route stage's options) ends with 23,552 of overflow; the route stage's own (30 iterations) had not ended after 40 minutes and was stopped
 
 Arrivals after the first build's tree, in ps, from ``flow/gpm_array/balance.tcl``: tile registers 884.3 at SS and 522.8 at FF, the top's ``clk`` registers 882.2 and 498.0, ``reg_clk`` registers 867.0 and 505.0, SRAMs 872.7 and 486.7, so the register means lay 17.3 ps apart at SS and 24.8 ps at FF on placement parasitics. The stage groups came at 890.2 and 886.9 ps at SS, and the launch registers at 877.7 ps.
 
 A stage away from the launch registers doubles the bus between itself and the centre: the launch-to-stage wires run beside the stage-to-tile wires of the two inner tiles of its half. With the survivor returns, that is some 1,600 wires across a band of 40 um, whose horizontal layers (M2, M4 and M6, after the global router's derating) hold about 42 tracks a micron. A diagnostic global route of the first build's tree database with two congestion iterations and without the resistance-aware option did not end either. The trunk band is now 60 um (commit ``6a8049f``), the die 257.3 um tall instead of 240.0 um, and the bump feed points were generated again for the new grid.
 
 In the build with the 60 um band, the tree put the register means at 896.3 ps for the tiles, 889.8 ps for the top's ``clk`` registers and 874.8 ps for ``reg_clk`` at SS (21.5 ps apart), and at 532.8, 505.6 and 522.1 ps at FF (27.2 ps apart), within the 30 ps window on placement parasitics. The SRAMs came at 881.4 ps at SS and 493.8 ps at FF, ahead of the registers.
+
+The diagnostic global route of this tree database (``global_route -congestion_iterations 3 -allow_congestion -resistance_aware``, 13 minutes) ended congested:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             5070438       1117363           22.04%            13 /  2 / 11953
+   M3             6385145       1005827           15.75%             2 /  7 / 5338
+   M4             4897477        987091           20.16%             9 /  1 / 3479
+   M6             3281031        578907           17.64%             7 /  1 / 1815
+   Total         27826563       4232473           15.21%            33 / 17 / 23552
+
+Binned by 50 um of x from the congestion report, all but 13 of the overflow lies within about 50 um of the two regions (x 250 to 350 um and 750 to 850 um), in the band and along the tiles' bottom edge, and 74% of it is horizontal. The band between the regions and the centre, where the bus runs twice, carries almost none. So the bound is each region itself: some 2,300 stage wires leave a 48 by 48 um box, three quarters of them through its side towards the centre, among the stage registers and their repair buffers. The next step is to spread each stage over about a tile pitch in several boxes no wider than the legalizer's reach, so that each bit's register sits near the middle of its own four tile pins; that build has not been run.
 

@@ -188,11 +188,11 @@ One row per run that decided something. Timing is at SS with the specification's
      - array_route.rst
    * - array with the broadcast stage, trunk band 60 um, regions 48 um wide
      - top
-     - clock tree; route running at landing
+     - clock tree; global route congested, not routed
      - -172.4 after placement (ideal clock); +0.03 after the tree's repairs
      - 
      - +7.58 at SS after the tree's repairs
-     - see array_route.rst
+     - 23,552 (diagnostic, 3 congestion iterations), at the stage regions
      - not run
      - 
      - array_route.rst

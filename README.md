@@ -6,7 +6,7 @@
 
 The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), the plan's fallback once the top's global route read -144.1 ps at the tiles' `bc_` pins. The top with the stage has been built through its clock tree, with a taller trunk band for the doubled bus (commit `6a8049f`), and its route was running when these figures were written (runs/array_route.rst). The last routed top that sign-off judged predates the stage (commits `e1865bb` and `ee87b23`), and its figures are kept below only where no newer one exists, marked as such. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open).
+**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), the plan's fallback once the top's global route read -144.1 ps at the tiles' `bc_` pins. The top with the stage has been built through its clock tree, with a taller trunk band (commit `6a8049f`). Its global route ends congested (23,552 of overflow in a diagnostic run, all but 13 within about 50 um of the two stage regions), so it is not routed (runs/array_route.rst). The last routed top that sign-off judged predates the stage (commits `e1865bb` and `ee87b23`), and its figures are kept below only where no newer one exists, marked as such. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Closed in this landing:
 - the flat timing check's count of drivers without parasitics
 
 Open, each in signoff/pending with its figure:
-- the top with the broadcast stage: its route, ECO, final database and sign-off. At a 40 um trunk band its global route did not converge, and the band is now 60 um. The top's slack, electrical, clocks, macros, drc and levels rows are not judged on the current RTL
+- the top with the broadcast stage: its route, ECO, final database and sign-off. Its global route ends congested at the edges of the two 48 um stage regions, at a 40 um and at a 60 um trunk band; the next build spreads each stage over about a tile pitch. The top's slack, electrical, clocks, macros, drc and levels rows are not judged on the current RTL
 - the clock arrival window and flat timing across the hierarchy, both of which need the final top, and placed timing of the top
 - the end channels (12.096 um against 12 um)
 - `make signoff` has not run to a verdict: a whole run takes longer than a session here
