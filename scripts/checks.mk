@@ -52,7 +52,12 @@ checks-array: check-xcheck-array check-targets-array check-slvt-array check-chan
 check-tile-bench:
 	scripts/tile_bench.sh
 
-.PHONY: check-tile-bench
+# the top's result latency from the last refine read, at most 32 cycles (interface, section
+# Result port), on the top bench's runs
+check-result-latency:
+	scripts/result_latency.sh
+
+.PHONY: check-tile-bench check-result-latency
 
 # Checks across the hierarchy, on the final views of both levels. Each fails while one of its
 # inputs is missing, so none of them passes before both levels are routed.

@@ -79,6 +79,12 @@ command = "make check-xcheck-array"
 says = "control outputs unknown after the reset"
 
 [[fault]]
+name = "result_latency_late"
+patch = "tests/faults/result_latency_late.patch"
+command = "make check-result-latency"
+says = "above 32"
+
+[[fault]]
 name = "targets_tile_order"
 build = "openroad -no_init -no_splash -exit tests/faults/targets_tile_order.tcl"
 command = "make check-targets-array"
