@@ -27,6 +27,9 @@ The project's own checks cover what the sign-off command does not measure. Each 
    * - tile bench and survivor latency
      - ``make check-tile-bench``
      - six runs pass; coarse end to survivors ready 32 cycles, at most 40
+   * - result latency of the top
+     - ``make check-result-latency``
+     - the top bench's sustained, candidates and mixed_sizes runs pass inside ``tb/result_latency_tb.sv``, which counts the cycles from a search's last refine read to its result on the ``res_`` port: 21 cycles, at most 32 (Interface, section Result), over 528 results whose port was free at that read (commit ``16f7c91``); results held back by ``res_ready`` are not counted. The planted fault ``result_latency_late`` (the result formed 16 cycles late) fails it at 37 cycles, in ``signoff run signoff/gpm_array.toml --only faults``
 
 Not run: scan shift of the top (it needs the tile's final database), the floorplan targets of the top's placed database, flat timing, the clock-arrival window and IR per tile instance, whose scripts need routed databases of both levels.
 

@@ -52,8 +52,8 @@ checks-array: check-xcheck-array check-targets-array check-slvt-array check-chan
 check-tile-bench:
 	scripts/tile_bench.sh
 
-# the top's result latency from the last refine read, at most 32 cycles (interface, section
-# Result port), on the top bench's runs
+# the top's result latency from the last refine read, at most 32 cycles (Interface, section
+# Result), on the top bench's runs
 check-result-latency:
 	scripts/result_latency.sh
 

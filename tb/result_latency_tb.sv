@@ -1,4 +1,4 @@
-// Result latency of the top (interface, section Result port): the result of a CU is presented at
+// Result latency of the top (Interface, section Result): the result of a CU is presented at
 // most 32 cycles after the last refine read of its search. That read happens inside the search
 // controller, so this wrapper runs the top bench and watches the controller through the
 // hierarchy, while the top bench itself keeps to the ports. A latency is counted only for a search

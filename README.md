@@ -12,6 +12,7 @@ The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route
 |---|---|---|---|
 | 64x64 CU, six candidates, sustained | at most 800 cycles | 775 cycles | `signoff run signoff/gpm_tile.toml` (bench), runs/signoff.csv |
 | coarse-pass end to survivors ready | at most 40 cycles | 32 cycles | `make check-tile-bench` |
+| result after the last refine read (interface) | at most 32 cycles | 21 cycles over 528 results | `make check-result-latency` |
 | coverage, lines and branches | at least 90% each | tile 100% and 100%; top passes in CI | `signoff run signoff/NAME.toml --only coverage` (in `make ci`) |
 | mutants caught | 26 of 30, 14 of 20 in control | pass at both levels; tile: 95.0% in control by its own bench alone | `signoff run` of each level, `make ci` |
 | setup, 5% OCV, SS | slack at least 0 | tile +6.0 ps (29,454 endpoints timed); top with the stage +0.03 ps after its tree, on placement parasitics, not routed; last routed top (before the stage) -153.2 ps | `signoff run` of each level; runs/array_route.rst |
