@@ -26,6 +26,7 @@ step() {
 # function sign-off of both levels
 step tile-function signoff run signoff/gpm_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile-function"
 step array-function signoff run signoff/gpm_array.toml --only lock,design,bench,coverage,mutants --out "$out/array-function"
+step result-latency make check-result-latency
 
 # tile flow through global placement, with its own checks
 step tile-flow make tile-place
