@@ -370,7 +370,7 @@ At 470 ps the row end fails even before the arrival difference is counted (955 p
 Broadcast
 ~~~~~~~~~
 
-The broadcast runs flop to flop from ``bcast_launch``, between the SRAMs at the centre of the die, to ``bcast_in`` at the south edge of each tile, through repeaters. The wire to the end tiles is about 480 to 570 um. It has the 680 ps outside budget of ``bc_`` and is checked by flat timing. If placed timing leaves this path less than 15% of the period of slack (141 ps), a register stage is added at the quarter points of the row for all tiles alike, so every tile still sees the same beat in the same cycle. Placed timing left it 0.0 ps after the top's tree and -144.1 ps at the first global route (:doc:`design_review`, row S10), so the stage is in: ``bcast_stage``, one for each half of the row, each held by an inclusive placement region 48 um wide in the trunk band at the quarter point of its half. ``bcast_launch`` drives the two stages, and each stage drives the ``bc_`` pins of its four tiles, at most about 1.5 tile pitches away.
+The broadcast runs flop to flop from ``bcast_launch``, between the SRAMs at the centre of the die, to ``bcast_in`` at the south edge of each tile, through repeaters. The wire to the end tiles is about 480 to 570 um. It has the 680 ps outside budget of ``bc_`` and is checked by flat timing. If placed timing leaves this path less than 15% of the period of slack (141 ps), a register stage is added at the quarter points of the row for all tiles alike, so every tile still sees the same beat in the same cycle. Placed timing left it 0.0 ps after the top's tree and -144.1 ps at the first global route (:doc:`design_review`, row S10), so the stage is in: ``bcast_stage``, one for each half of the row, in the trunk band around the quarter point of its half. Each register sits where the mean of the four tile pins that it drives lies, 1.5 tile pitches from its pin on the first tile of its half, so a stage spans the width of the tiles' ``bc_`` pins. It is held there by four inclusive placement regions 24 um wide, evenly spaced over that span with gaps between them, each register (with the inverter on its output) in the region nearest its pins' mean. In one region 48 um wide at the quarter point, the global route overflowed at that region's edges. Synthesis merges the two stages' ``bc_valid`` registers, which have the same input, clock and reset, so one register drives ``bc_valid`` of all eight tiles; the floorplan leaves it out of the regions, and it is timed like the rest of the broadcast. ``bcast_launch`` drives the two stages, and each stage drives the ``bc_`` pins of its four tiles, at most about 1.5 tile pitches away.
 
 Clock trunk
 ~~~~~~~~~~~

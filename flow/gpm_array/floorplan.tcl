@@ -135,29 +135,148 @@ check_pins_placed
 # The broadcast stages (bcast_stage) sit at the quarter points of the tile row, one for each half,
 # in the trunk band between the SRAM row and the tiles. Each bit of a stage drives the same pin
 # of four tiles, so wire length alone would leave it anywhere between its first and fourth tile,
-# at the end nearest the launch registers; an inclusive region holds it at the quarter point,
-# 1.5 tile pitches from the farthest of its tiles' centres. The legalizer keeps other cells out
-# of the region and reaches about 27 um, so the region is no wider than 54 um: at 64 um it could
-# not move 62 repair buffers out of the middle (DPL-0036).
-set stage_width 48.0
+# at the end nearest the launch registers. Held in one 48 um box at the quarter point, the stage
+# sent its 2,300 wires out of that box's edges, and the global route overflowed there (74% of it
+# horizontal). So each bit goes instead to the box nearest the mean x of the tile pins that it
+# drives, which lies 1.5 tile pitches from its pin on the first tile: the stage spreads over the
+# width that its pins span, in boxes no wider than 24 um with gaps between them. The legalizer
+# reaches about 27 um, so cells that are not the stage's can always leave a box for a gap; in one
+# box 64 um wide it could not move 62 repair buffers out of the middle (DPL-0036). A cell of the
+# stage that drives no tile pin (reset gating of a bit) follows the cells that it drives, and what
+# drives neither (the clock gate) goes to the box nearest the quarter point.
+set stage_boxes 4
+set stage_box_width 24.0
 set stage_low_y [expr {$sram_y + $sram_height + 2 * $macro_halo}]
 set stage_high_y [expr {$tile_y - 2 * $macro_halo}]
+
+# Mean x of the tile pins on the nets that an instance drives, or nothing, and the inverters and
+# buffers on the way: a stage register drives its tile pins through the inverter on its QN.
+proc tile_load_x {inst {depth 0}} {
+    set xs {}
+    set followers {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_inst [$load getInst]
+            set master [[$load_inst getMaster] getName]
+            if {$master eq "gpm_tile"} {
+                set box [$load getBBox]
+                lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+            } elseif {$depth < 2 && [regexp {^(INV|BUF)} $master]} {
+                lassign [tile_load_x $load_inst [expr {$depth + 1}]] more more_followers
+                if {[llength $more]} {
+                    lappend xs {*}$more
+                    lappend followers $load_inst {*}$more_followers
+                }
+            }
+        }
+    }
+    return [list $xs $followers]
+}
+
+# mean target of the stage's instances on the nets that an instance drives, or nothing
+proc stage_load_x {inst targets} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            set name [[$load getInst] getName]
+            if {![dict exists $targets $name]} continue
+            set sum [expr {$sum + [dict get $targets $name]}]
+            incr count
+        }
+    }
+    if {$count == 0} { return {} }
+    return [expr {$sum / $count}]
+}
+
 for {set half 0} {$half < 2} {incr half} {
     set centre_x [expr {$end_margin + (4 * $half + 2) * $tile_pitch - $channel / 2}]
-    set region [odb::dbRegion_create $block bcast_stage_$half]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region \
-        [expr {round(($centre_x - $stage_width / 2) * $dbu)}] [expr {round($stage_low_y * $dbu)}] \
-        [expr {round(($centre_x + $stage_width / 2) * $dbu)}] [expr {round($stage_high_y * $dbu)}]
-    set group [odb::dbGroup_create $region bcast_stage_$half]
     set prefix [format {g_bcast_stage\[%d\].u_bcast_stage.} $half]
-    set count 0
+    set insts {}
     foreach inst [$block getInsts] {
-        if {[string first $prefix [$inst getName]] != 0} continue
-        $group addInst $inst
-        incr count
+        if {[string first $prefix [$inst getName]] == 0} { lappend insts $inst }
     }
-    if {$count == 0} { fail "no instance of $prefix for the broadcast stage region" }
-    utl::report [format "broadcast stage %d: %d instances in %.1f to %.1f um by %.1f to %.1f um" $half $count \
-        [expr {$centre_x - $stage_width / 2}] [expr {$centre_x + $stage_width / 2}] $stage_low_y $stage_high_y]
+    if {![llength $insts]} { fail "no instance of $prefix for the broadcast stage regions" }
+
+    # targets: tile loads first, then the stage's own loads, in passes until nothing changes
+    set targets {}
+    set followers {}
+    set merged {}
+    foreach inst $insts {
+        lassign [tile_load_x $inst] xs more
+        if {![llength $xs]} continue
+        # A register that drives more than its half's four tiles was merged by synthesis with its
+        # twin in the other stage (the same input, clock and enable); it stays out of the boxes.
+        if {[llength $xs] > 4} {
+            lappend merged [$inst getName]
+            continue
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        dict set targets [$inst getName] $x
+        foreach follower $more {
+            if {[string first $prefix [$follower getName]] == 0} continue
+            if {[$follower getGroup] ne "NULL" || [dict exists $followers [$follower getName]]} continue
+            dict set followers [$follower getName] $follower
+            dict set targets [$follower getName] $x
+        }
+    }
+    lappend insts {*}[dict values $followers]
+    set pin_count [expr {[dict size $targets] - [dict size $followers]}]
+    if {$pin_count == 0} { fail "no instance of $prefix drives a tile pin" }
+    set low [tcl::mathfunc::min {*}[dict values $targets]]
+    set high [tcl::mathfunc::max {*}[dict values $targets]]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst $insts {
+            if {[dict exists $targets [$inst getName]] || [$inst getName] in $merged} continue
+            set x [stage_load_x $inst $targets]
+            if {$x ne {}} { dict set targets [$inst getName] $x; set changed 1 }
+        }
+    }
+
+    # boxes evenly over the span of the targets
+    set width [expr {min($stage_box_width, ($high - $low) / $stage_boxes)}]
+    set box_pitch [expr {($high - $low - $width) / ($stage_boxes - 1)}]
+    set centres {}
+    set groups {}
+    for {set k 0} {$k < $stage_boxes} {incr k} {
+        set box_x [expr {$low + $width / 2 + $k * $box_pitch}]
+        lappend centres $box_x
+        set name bcast_stage_${half}_$k
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region \
+            [expr {round(($box_x - $width / 2) * $dbu)}] [expr {round($stage_low_y * $dbu)}] \
+            [expr {round(($box_x + $width / 2) * $dbu)}] [expr {round($stage_high_y * $dbu)}]
+        lappend groups [odb::dbGroup_create $region $name]
+    }
+    set counts [lrepeat $stage_boxes 0]
+    set untargeted 0
+    foreach inst $insts {
+        set name [$inst getName]
+        if {$name in $merged} continue
+        if {[dict exists $targets $name]} {
+            set x [dict get $targets $name]
+        } else {
+            set x $centre_x
+            incr untargeted
+        }
+        set best 0
+        for {set k 1} {$k < $stage_boxes} {incr k} {
+            if {abs([lindex $centres $k] - $x) < abs([lindex $centres $best] - $x)} { set best $k }
+        }
+        [lindex $groups $best] addInst $inst
+        lset counts $best [expr {[lindex $counts $best] + 1}]
+    }
+    utl::report [format "broadcast stage %d: %d instances (%d drive tile pins, %d inverters or buffers\
+        on the way, %d without a target, left out as merged: %s), boxes %.1f um wide at x %s um, %s instances, y %.1f to %.1f um" $half [llength $insts] $pin_count \
+        [dict size $followers] $untargeted [expr {[llength $merged] ? [join $merged] : "none"}] $width [join [lmap c $centres { format %.1f $c }] /] [join $counts /] $stage_low_y $stage_high_y]
 }
