@@ -45,13 +45,14 @@ wait $tile_side
 cat "$out/tile-side.out"
 
 # the top's sign-off, every check, then the project's checks across the hierarchy
-names+=(array-signoff array-checks flat-timing ir-tiles clock-window bist-gates)
+names+=(array-signoff array-checks flat-timing ir-tiles clock-window bist-gates result-latency)
 step array-signoff signoff run signoff/gpm_array.toml -j 12 --record
 step array-checks make checks-array "${final_dbs[@]}"
 step flat-timing make check-flat-timing
 step ir-tiles make check-ir-tiles
 step clock-window make check-clock-window
 step bist-gates make check-bist-gates
+step result-latency make check-result-latency
 
 for name in "${names[@]}"; do
   result=$(cut -d' ' -f1 "$out/$name.result" 2>/dev/null || echo FAIL)
