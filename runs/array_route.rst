@@ -208,3 +208,37 @@ The diagnostic global route of this tree database (``global_route -congestion_it
 
 Binned by 50 um of x from the congestion report, all but 13 of the overflow lies within about 50 um of the two regions (x 250 to 350 um and 750 to 850 um), in the band and along the tiles' bottom edge, and 74% of it is horizontal. The band between the regions and the centre, where the bus runs twice, carries almost none. So the bound is each region itself: some 2,300 stage wires leave a 48 by 48 um box, three quarters of them through its side towards the centre, among the stage registers and their repair buffers. The next step is to spread each stage over about a tile pitch in several boxes no wider than the legalizer's reach, so that each bit's register sits near the middle of its own four tile pins; that build has not been run.
 
+
+Stage spread over its pins
+--------------------------
+
+Each stage now spreads over the span of its tiles' ``bc_`` pins (commit ``1a03130``): four inclusive regions 24 um wide, 33 um apart, over the 48.4 um of the band's height, and each stage register, with the inverter on its output, in the region nearest the mean x of the four tile pins that it drives. The floorplan reports 786 registers and 786 inverters a stage, 384, 421, 384 and 384 instances in the four regions, at x 230.0 to 329.1 um and 776.0 to 875.1 um. Synthesis had merged the two stages' ``bc_valid`` registers (same input, clock and reset), so one register drives ``bc_valid`` of all eight tiles; it stays out of the regions.
+
+The build machine was replaced before this build, and the build folder with it. So the top was built on interim views of the tile, written from the tile's tree database (``flow/interim_views.tcl``, one corner a session, SS, TT and FF) while the tile was routed, with ``BLOCK_VIEWS`` pointing at them: ``make array`` with seven threads from floorplan to tree, and eight from the route stage on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - placement (ideal clock)
+     - setup -19.2 ps at SS, ``u_best_select.read_pointer`` to ``res_data[42]``; ``core_rst`` into the stages +4.1 ps (it was the worst path at -172.4 ps with one 48 um region); 47,817 cells legalized, largest move 23.3 um
+   * - tree, register means at SS
+     - tiles 898.2 ps, the top's ``clk`` registers 901.7 ps, ``reg_clk`` registers 884.4 ps: 17.3 ps apart (at most 30); SRAMs 905.6 ps; the stage groups 899.9 and 911.6 ps
+   * - tree, register means at FF
+     - tiles 531.9 ps, ``clk`` registers 508.9 ps, ``reg_clk`` registers 520.2 ps: 23.0 ps apart; SRAMs 505.8 ps
+   * - tree's repairs
+     - hold at FF 5,415 buffers, at TT 2, at SS none; then setup +3.27 ps and hold +2.48 ps at SS; 58,801 cells, 176 SLVT (0.3%)
+   * - global route (route stage, 30 congestion iterations, resistance-aware)
+     - ended after about 25 minutes, where the 48 um regions had not ended in 50; setup on its parasitics -39.6 ps at 130 endpoints (the worst endpoint a ``bc_data`` register of ``g_bcast_stage[0]``, the last tiles' ``bc_data`` pins among the rest), +0.97 ps after ``repair_timing`` (88 cells resized, 2 buffers)
+   * - slew repair on the global route's parasitics
+     - about 35 minutes, single-threaded: each repeater re-runs the global router on the nets it touches
+   * - detailed route, eight threads
+     - iteration 0: 27,774 violations in 48 minutes; 1: 7,033 in 62 minutes; 2: 5,819 in 25 minutes; peak memory 30.9 GB; still running when this landing was made
+
+The route stage's log does not print the global route's overflow table, and its congestion report file was not written. ``global_route`` stops with an error while overflow remains unless it is given ``-allow_congestion``, which the route stage does not give, so this global route ended without overflow.
+
+Interim against final tile views
+--------------------------------
+
+The tile's final views came once this top was in detailed route. Against the interim views that the top was placed, clocked and routed on, the final SS view asks up to 53.9 ps more setup at a ``bc_data`` pin (13.1 ps more on the mean of 768), up to 21.3 ps more hold (12.7 ps less on the mean), and gives ``ref_out_data`` between 56.6 ps earlier and 51.9 ps later; at FF the differences are about half. The abstract differs too: the final LEF obstructs M1 to M6 up to 83.057 um of the tile's 83.43 um height, the interim one up to 82.373 um. A top balanced and repaired on the interim views would meet sign-off's final views with misses of that size at the tiles' pins, as ``signoff help closing`` warns for abstracts taken from the tree stage. This build therefore shows that the spread stage places, clocks and routes globally; it is not the top to sign off. The next step is ``make array`` without ``BLOCK_VIEWS``, which starts the top again from its floorplan on the tile's final views (about 4 h to a final database at this build's pace).

@@ -196,6 +196,26 @@ One row per run that decided something. Timing is at SS with the specification's
      - not run
      - 
      - array_route.rst
+   * - tile rebuilt on a new build machine, sign-off again
+     - tile
+     - final, SIGNOFF PASS
+     - +6.0
+     - 0
+     - +2.55
+     - 0
+     - 0
+     - 44,023 cells, figures as before
+     - tile_route.rst
+   * - array with each broadcast stage spread over its pins, on interim tile views
+     - top
+     - detailed route, running when the landing was made
+     - -19.2 after placement (ideal clock); +3.27 after the tree's repairs; -39.6 on the global route, +0.97 after its repair
+     - 
+     - +2.48 at SS after the tree's repairs
+     - 0: the global route ended in about 25 minutes, and it stops with an error on overflow
+     - 27,774, 7,033 and 5,819 after the router's first three iterations
+     - 58,801 cells after the tree
+     - array_route.rst
 
 RTL freeze
 ----------

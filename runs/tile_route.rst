@@ -261,3 +261,8 @@ The project's own checks on the final database pass: ``make checks-tile TILE_CHE
 .. image:: gpm_tile_final.png
 
 The rebuilt final tile, cells coloured by unit as in ``gpm_tile_final.legend``; the delay cells of the ECO are among the unnamed logic.
+
+Rebuild on a new build machine
+------------------------------
+
+The build folder did not survive a change of build machine, so the tile was built again from a clean ``build/`` with ``make tile THREADS=8`` on the scripts of commit ``1a03130`` (the tile's inputs are those of ``ec973a0``). Stage times (``make times``): synthesis 31 s, floorplan 21 s, scan 21 s, placement 177 s, tree 171 s, route 3,364 s, ECO 9,715 s and final 83 s; the route and the ECO ran beside the top's layout (seven or eight threads of its own on the same 15 cores), hence longer than before. ``signoff run signoff/gpm_tile.toml -j 4 --record`` on the rebuilt tile gave **SIGNOFF PASS gpm_tile** again, 27 checks passed, with every figure as before: setup at SS +6.0 ps (0.006001 ns), hold +2.55 ps, 29,454 endpoints timed, 14.543 mW, wire length 344,020 um. runs/signoff.csv is unchanged by that run's record, so the tile's build repeats exactly at eight threads.

@@ -6,7 +6,7 @@
 
 The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), the plan's fallback once the top's global route read -144.1 ps at the tiles' `bc_` pins. The top with the stage has been built through its clock tree, with a taller trunk band (commit `6a8049f`). Its global route ends congested (23,552 of overflow in a diagnostic run, all but 13 within about 50 um of the two stage regions), so it is not routed (runs/array_route.rst). The last routed top that sign-off judged predates the stage (commits `e1865bb` and `ee87b23`), and its figures are kept below only where no newer one exists, marked as such. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open).
+**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and a clean rebuild on a new build machine at commit `1a03130` gave the same verdict and the same figures. The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), the plan's fallback once the top's global route read -144.1 ps at the tiles' `bc_` pins. With each stage in one 48 um region the top's global route ended congested at the regions' edges; with each stage spread over the span of its tiles' pins (commit `1a03130`) it ended in about 25 minutes, and setup after its repair read +0.97 ps. That build used interim tile views from the tile's tree stage, which differ from the final views by up to 54 ps at the tiles' pins, and was in detailed route when this landing was made, so the top must be built again on the final views (runs/array_route.rst). The last routed top that sign-off judged predates the stage (commits `e1865bb` and `ee87b23`), and its figures are kept below only where no newer one exists, marked as such. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes commit `1a03130` and the records that follow it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -15,13 +15,13 @@ The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route
 | result after the last refine read (interface) | at most 32 cycles | 21 cycles over 528 results | `make check-result-latency` |
 | coverage, lines and branches | at least 90% each | tile 100% and 100%; top passes in CI | `signoff run signoff/NAME.toml --only coverage` (in `make ci`) |
 | mutants caught | 26 of 30, 14 of 20 in control | pass at both levels; tile: 95.0% in control by its own bench alone | `signoff run` of each level, `make ci` |
-| setup, 5% OCV, SS | slack at least 0 | tile +6.0 ps (29,454 endpoints timed); top with the stage +0.03 ps after its tree, on placement parasitics, not routed; last routed top (before the stage) -153.2 ps | `signoff run` of each level; runs/array_route.rst |
-| hold, 5% OCV | slack at least 0 | tile +2.55 ps; top with the stage +7.58 ps at SS after its tree, not routed; last routed top -36.7 ps at TT | same |
+| setup, 5% OCV, SS | slack at least 0 | tile +6.0 ps (29,454 endpoints timed); top with the spread stage (`1a03130`, interim tile views) +3.27 ps after its tree, -39.6 ps on its global route and +0.97 ps after that repair, not yet routed; last routed top (before the stage) -153.2 ps | `signoff run` of each level; runs/array_route.rst |
+| hold, 5% OCV | slack at least 0 | tile +2.55 ps; top with the spread stage +2.48 ps at SS after its tree (5,415 hold buffers at FF), not routed; last routed top -36.7 ps at TT | same |
 | DRC and routing rules | 0 | tile passes; top not routed on the current RTL | same |
 | slew | at most 0.32 ns | tile passes; top not judged on the current RTL | same |
 | clock slew, port skew | 60 ps, 5% of the period | tile passes; top not judged on the current RTL | same |
 | power and IR | limits of the specification | tile passes (14.54 mW); top not judged on the current RTL; IR drop of each tile instance at 1.25 times the peak: worst 1.868% of the supply (at most 3.00%), on the last routed top and an earlier tile | same, and `make check-ir-tiles` |
-| clock arrival window | 30 ps | top with the stage at its tree stage: register means 21.5 ps apart at SS and 27.2 ps at FF (balance script, placement parasitics); `make check-clock-window` needs the final top | `flow/gpm_array/balance.tcl` in `make array-cts` |
+| clock arrival window | 30 ps | top with the spread stage at its tree stage: register means 17.3 ps apart at SS and 23.0 ps at FF (balance script, placement parasitics, interim tile views); `make check-clock-window` needs the final top | `flow/gpm_array/balance.tcl` in `make array-cts` |
 | SLVT share of instances | at most 35% | tile 0.7% (304 of 44,023) | `make check-slvt-tile` |
 | channel widths | at most 12 um | 11.124 um between tiles, 12.096 um from each die edge to the end tile | `make check-channels` |
 | scan | four equal chains a tile, every chain shifts | tile: 1,763 to 1,764 flip-flops, every chain shifts on the final tile; top: last checked on the routed top before the stage | `make check-scan-tile`, `make check-scan-array` |
@@ -34,15 +34,17 @@ The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route
 RTL freeze was declared at commit `4e583cf`. The one RTL change since is the broadcast stage (`bcast_stage`, commit `e28a353`), made for the top's global-route report above, as the plan provides. RTL freeze now stands at commit `e28a353`: later RTL changes need a reason from a report, a review or a failing test.
 
 Closed in this landing:
-- the tile's two sign-off misses: setup swaps leave registers alone, and the ECO counts slew at FF as well as SS and repairs it; the tile, rerun from its ECO, gives SIGNOFF PASS (27 checks), and the project's tile checks pass (four-state reset, floorplan and scan targets, SLVT 0.7%, scan shift, tile bench)
-- the broadcast stage in the RTL, the bench, the plan and the design review (row S10), with placement regions at the quarter points; the scan swap keeps placement groups
-- the flat timing check's count of drivers without parasitics
+- the broadcast stages spread over the span of their tiles' pins in four 24 um regions each: the top's global route now ends (in about 25 minutes, where one 48 um region a stage had not ended in 50), placed setup went from -172.4 ps to -19.2 ps, and setup after the global route's repair is +0.97 ps, on interim tile views
+- a check of the interface's result latency (`make check-result-latency`, 21 cycles against 32 over 528 results), seen to fail on a result formed 16 cycles late, and run in CI and in `make signoff`
+- the tile rebuilt from a clean build folder: SIGNOFF PASS gpm_tile again with the same figures
 
 Open, each in signoff/pending with its figure:
-- the top with the broadcast stage: its route, ECO, final database and sign-off. Its global route ends congested at the edges of the two 48 um stage regions, at a 40 um and at a 60 um trunk band; the next build spreads each stage over about a tile pitch. The top's slack, electrical, clocks, macros, drc and levels rows are not judged on the current RTL
-- the clock arrival window and flat timing across the hierarchy, both of which need the final top, and placed timing of the top
+- the top with the broadcast stage: its detailed route, ECO, final database and sign-off. The last build was placed, clocked and routed on interim tile views and must start again on the final views. The top's slack, electrical, clocks, macros, drc and levels rows are not judged on the current RTL
+- the clock arrival window and flat timing across the hierarchy, both of which need the final top, and placed timing of the top (-19.2 ps)
 - the end channels (12.096 um against 12 um)
 - `make signoff` has not run to a verdict: a whole run takes longer than a session here
+
+Weaknesses known and not yet addressed: synthesis merges the two stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (timed like the rest of the broadcast, not yet on a routed top); the result latency check reaches into the search controller from a wrapper around the top bench, so it depends on that controller's state encoding and signal names.
 
 ## Use
 
