@@ -238,6 +238,10 @@ The build machine was replaced before this build, and the build folder with it. 
 
 The route stage's log does not print the global route's overflow table, and its congestion report file was not written. ``global_route`` stops with an error while overflow remains unless it is given ``-allow_congestion``, which the route stage does not give, so this global route ended without overflow.
 
+.. image:: gpm_array_place.png
+
+The placed top of this build (``make runs/gpm_array_place.png``, cells coloured by unit as in ``gpm_array_place.legend``): the tile row along the north edge, the SRAM row below the band, and the stage registers (green) in their four regions a stage under tiles 1 and 2 and under tiles 5 and 6, packed towards the tiles' pins at the top of each region. The launch registers (red) sit between the SRAM pairs. Unnamed logic, the repeaters among it, is blue.
+
 Interim against final tile views
 --------------------------------
 
