@@ -234,7 +234,9 @@ The build machine was replaced before this build, and the build folder with it. 
    * - slew repair on the global route's parasitics
      - about 35 minutes, single-threaded: each repeater re-runs the global router on the nets it touches
    * - detailed route, eight threads
-     - iteration 0: 27,774 violations in 48 minutes; 1: 7,033 in 62 minutes; 2: 5,819 in 25 minutes; peak memory 30.9 GB; still running when this landing was made
+     - 0 violations after 9 iterations (27,774 in 48 minutes, 7,033 in 62, 5,819 in 25, 439, 52, then 16, 15, 15 and 0), 2 h 41 min, peak memory 30.9 GB; 2,396,962 um of wire, 1,005,889 vias; no antenna violation (the kit states no antenna rule); the whole route stage took 14,027 s
+   * - route stage's report (SS, global-route parasitics)
+     - setup +2.91 ps; hold -35.34 ps, ``u_err_ingest.write_second[4]`` to ``u_err_buffer.g_sram[3].read_issued``, the next misses -25.9 and -17.9 ps from ``u_err_ingest`` write address registers; no slew, capacitance or fanout violator
 
 The route stage's log does not print the global route's overflow table, and its congestion report file was not written. ``global_route`` stops with an error while overflow remains unless it is given ``-allow_congestion``, which the route stage does not give, so this global route ended without overflow.
 
@@ -245,4 +247,4 @@ The placed top of this build (``make runs/gpm_array_place.png``, cells coloured 
 Interim against final tile views
 --------------------------------
 
-The tile's final views came once this top was in detailed route. Against the interim views that the top was placed, clocked and routed on, the final SS view asks up to 53.9 ps more setup at a ``bc_data`` pin (13.1 ps more on the mean of 768), up to 21.3 ps more hold (12.7 ps less on the mean), and gives ``ref_out_data`` between 56.6 ps earlier and 51.9 ps later; at FF the differences are about half. The abstract differs too: the final LEF obstructs M1 to M6 up to 83.057 um of the tile's 83.43 um height, the interim one up to 82.373 um. A top balanced and repaired on the interim views would meet sign-off's final views with misses of that size at the tiles' pins, as ``signoff help closing`` warns for abstracts taken from the tree stage. This build therefore shows that the spread stage places, clocks and routes globally; it is not the top to sign off. The next step is ``make array`` without ``BLOCK_VIEWS``, which starts the top again from its floorplan on the tile's final views (about 4 h to a final database at this build's pace).
+The tile's final views came once this top was in detailed route. Against the interim views that the top was placed, clocked and routed on, the final SS view asks up to 53.9 ps more setup at a ``bc_data`` pin (13.1 ps more on the mean of 768), up to 21.3 ps more hold (12.7 ps less on the mean), and gives ``ref_out_data`` between 56.6 ps earlier and 51.9 ps later; at FF the differences are about half. The abstract differs too: the final LEF obstructs M1 to M6 up to 83.057 um of the tile's 83.43 um height, the interim one up to 82.373 um. A top balanced and repaired on the interim views can meet sign-off's final views with misses up to that size at the tiles' pins, as ``signoff help closing`` warns for abstracts taken from the tree stage. This build therefore shows that the spread stage places, clocks and routes to 0 violations; it is not the top to sign off. Its ECO stage was not run: it was stopped at the landing. The next step is ``make array`` without ``BLOCK_VIEWS``, which starts the top again from its floorplan on the tile's final views (about 4.5 h to the routed database at this build's pace, before the ECO and the final stage).

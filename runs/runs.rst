@@ -208,12 +208,12 @@ One row per run that decided something. Timing is at SS with the specification's
      - tile_route.rst
    * - array with each broadcast stage spread over its pins, on interim tile views
      - top
-     - detailed route, running when the landing was made
-     - -19.2 after placement (ideal clock); +3.27 after the tree's repairs; -39.6 on the global route, +0.97 after its repair
+     - route, 0 violations; ECO not run
+     - -19.2 after placement (ideal clock); +3.27 after the tree's repairs; -39.6 on the global route, +0.97 after its repair; +2.91 in the route stage's report (global-route parasitics)
      - 
-     - +2.48 at SS after the tree's repairs
+     - +2.48 at SS after the tree's repairs; -35.34 at SS in the route stage's report
      - 0: the global route ended in about 25 minutes, and it stops with an error on overflow
-     - 27,774, 7,033 and 5,819 after the router's first three iterations
+     - 0 after 9 iterations of the detailed router (27,774 after the first)
      - 58,801 cells after the tree
      - array_route.rst
 

@@ -6,7 +6,7 @@
 
 The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and a clean rebuild on a new build machine at commit `1a03130` gave the same verdict and the same figures. The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), the plan's fallback once the top's global route read -144.1 ps at the tiles' `bc_` pins. With each stage in one 48 um region the top's global route ended congested at the regions' edges; with each stage spread over the span of its tiles' pins (commit `1a03130`) it ended in about 25 minutes, and setup after its repair read +0.97 ps. That build used interim tile views from the tile's tree stage, which differ from the final views by up to 54 ps at the tiles' pins, and was in detailed route when this landing was made, so the top must be built again on the final views (runs/array_route.rst). The last routed top that sign-off judged predates the stage (commits `e1865bb` and `ee87b23`), and its figures are kept below only where no newer one exists, marked as such. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes commit `1a03130` and the records that follow it.
+**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and a clean rebuild on a new build machine at commit `1a03130` gave the same verdict and the same figures. The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), the plan's fallback once the top's global route read -144.1 ps at the tiles' `bc_` pins. With each stage in one 48 um region the top's global route ended congested at the regions' edges; with each stage spread over the span of its tiles' pins (commit `1a03130`) it ended in about 25 minutes, and setup after its repair read +0.97 ps. That build used interim tile views from the tile's tree stage, which differ from the final views by up to 54 ps at the tiles' pins, and was routed to 0 violations (setup +2.91 ps and hold -35.34 ps at SS in the route stage's report, on global-route parasitics) but not taken through its ECO, so the top must be built again on the final views (runs/array_route.rst). The last routed top that sign-off judged predates the stage (commits `e1865bb` and `ee87b23`), and its figures are kept below only where no newer one exists, marked as such. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes commit `1a03130` and the records that follow it.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -15,9 +15,9 @@ The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route
 | result after the last refine read (interface) | at most 32 cycles | 21 cycles over 528 results | `make check-result-latency` |
 | coverage, lines and branches | at least 90% each | tile 100% and 100%; top passes in CI | `signoff run signoff/NAME.toml --only coverage` (in `make ci`) |
 | mutants caught | 26 of 30, 14 of 20 in control | pass at both levels; tile: 95.0% in control by its own bench alone | `signoff run` of each level, `make ci` |
-| setup, 5% OCV, SS | slack at least 0 | tile +6.0 ps (29,454 endpoints timed); top with the spread stage (`1a03130`, interim tile views) +3.27 ps after its tree, -39.6 ps on its global route and +0.97 ps after that repair, not yet routed; last routed top (before the stage) -153.2 ps | `signoff run` of each level; runs/array_route.rst |
-| hold, 5% OCV | slack at least 0 | tile +2.55 ps; top with the spread stage +2.48 ps at SS after its tree (5,415 hold buffers at FF), not routed; last routed top -36.7 ps at TT | same |
-| DRC and routing rules | 0 | tile passes; top not routed on the current RTL | same |
+| setup, 5% OCV, SS | slack at least 0 | tile +6.0 ps (29,454 endpoints timed); top with the spread stage (`1a03130`, interim tile views) +3.27 ps after its tree, -39.6 ps on its global route and +0.97 ps after that repair, +2.91 ps in the route stage's report; last routed top (before the stage) -153.2 ps | `signoff run` of each level; runs/array_route.rst |
+| hold, 5% OCV | slack at least 0 | tile +2.55 ps; top with the spread stage +2.48 ps at SS after its tree (5,415 hold buffers at FF), -35.34 ps at SS in the route stage's report; last routed top -36.7 ps at TT | same |
+| DRC and routing rules | 0 | tile passes; top with the spread stage: 0 violations in the detailed router (interim tile views), not judged by sign-off | same |
 | slew | at most 0.32 ns | tile passes; top not judged on the current RTL | same |
 | clock slew, port skew | 60 ps, 5% of the period | tile passes; top not judged on the current RTL | same |
 | power and IR | limits of the specification | tile passes (14.54 mW); top not judged on the current RTL; IR drop of each tile instance at 1.25 times the peak: worst 1.868% of the supply (at most 3.00%), on the last routed top and an earlier tile | same, and `make check-ir-tiles` |
@@ -34,12 +34,12 @@ The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route
 RTL freeze was declared at commit `4e583cf`. The one RTL change since is the broadcast stage (`bcast_stage`, commit `e28a353`), made for the top's global-route report above, as the plan provides. RTL freeze now stands at commit `e28a353`: later RTL changes need a reason from a report, a review or a failing test.
 
 Closed in this landing:
-- the broadcast stages spread over the span of their tiles' pins in four 24 um regions each: the top's global route now ends (in about 25 minutes, where one 48 um region a stage had not ended in 50), placed setup went from -172.4 ps to -19.2 ps, and setup after the global route's repair is +0.97 ps, on interim tile views
+- the broadcast stages spread over the span of their tiles' pins in four 24 um regions each: the top now routes to 0 violations, and its global route ends (in about 25 minutes, where one 48 um region a stage had not ended in 50), placed setup went from -172.4 ps to -19.2 ps, and setup after the global route's repair is +0.97 ps, on interim tile views
 - a check of the interface's result latency (`make check-result-latency`, 21 cycles against 32 over 528 results), seen to fail on a result formed 16 cycles late, and run in CI and in `make signoff`
 - the tile rebuilt from a clean build folder: SIGNOFF PASS gpm_tile again with the same figures
 
 Open, each in signoff/pending with its figure:
-- the top with the broadcast stage: its detailed route, ECO, final database and sign-off. The last build was placed, clocked and routed on interim tile views and must start again on the final views. The top's slack, electrical, clocks, macros, drc and levels rows are not judged on the current RTL
+- the top with the broadcast stage: its ECO, final database and sign-off. The last build was placed, clocked and routed (0 violations, hold -35.34 ps at SS on global-route parasitics) on interim tile views and must start again on the final views. The top's slack, electrical, clocks, macros, drc and levels rows are not judged on the current RTL
 - the clock arrival window and flat timing across the hierarchy, both of which need the final top, and placed timing of the top (-19.2 ps)
 - the end channels (12.096 um against 12 um)
 - `make signoff` has not run to a verdict: a whole run takes longer than a session here
