@@ -244,6 +244,10 @@ The route stage's log does not print the global route's overflow table, and its 
 
 The placed top of this build (``make runs/gpm_array_place.png``, cells coloured by unit as in ``gpm_array_place.legend``): the tile row along the north edge, the SRAM row below the band, and the stage registers (green) in their four regions a stage under tiles 1 and 2 and under tiles 5 and 6, packed towards the tiles' pins at the top of each region. The launch registers (red) sit between the SRAM pairs. Unnamed logic, the repeaters among it, is blue.
 
+.. image:: gpm_array_route.png
+
+The routed top of this build (``make runs/gpm_array_route.png``, legend in ``gpm_array_route.legend``). The fill cells count as unnamed logic, so the free area is blue; the stage regions (green) and the logic between the SRAM pairs stand out as in the placed picture above.
+
 Interim against final tile views
 --------------------------------
 
