@@ -43,13 +43,20 @@ set slvt_share_max 0.35
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set sram_clock_buffer BUFx8_ASAP7_75t_R
-set cts_wire_layer M5
+# The tree's wires are estimated as M6, where the global route puts most of them: on the last
+# routed top (spread broadcast stage, interim tile views) the clock nets' wire lay 12.5 mm on M6,
+# 5.5 mm on M7 and 11.2 mm on M2 to M5. Estimated as M5 (19 ohm/um against M6's 12), the tree
+# stage read a gated register's clock 77 ps later than the route stage did and its neighbour on
+# the chain only 31 ps later, so a scan-in hold of +13.7 ps at SS became -35.3 ps.
+set cts_wire_layer M6
 # the clock gates' flavour on the tree (flow/gpm_array/clock.tcl)
 set clock_gate_fast_cell ICGx1_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_R
 set hold_margin 10
 # hold repair at TT and SS after the FF one (cts_hold_phases_gpm_array in the Makefile)
-set cts_hold_slow_margin 5
+# The routed top's ECO swaps thresholds only (ECO_MODE_gpm_array), and cannot slow a path from
+# one register straight to the next one's scan input: the SS margin equals the FF one.
+set cts_hold_slow_margin 10
 set arrival_window 30
 set tile_lead_ps 15
 set sram_lead_ps 20
