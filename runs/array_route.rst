@@ -252,3 +252,82 @@ Interim against final tile views
 --------------------------------
 
 The tile's final views came once this top was in detailed route. Against the interim views that the top was placed, clocked and routed on, the final SS view asks up to 53.9 ps more setup at a ``bc_data`` pin (13.1 ps more on the mean of 768), up to 21.3 ps more hold (12.7 ps less on the mean), and gives ``ref_out_data`` between 56.6 ps earlier and 51.9 ps later; at FF the differences are about half. The abstract differs too: the final LEF obstructs M1 to M6 up to 83.057 um of the tile's 83.43 um height, the interim one up to 82.373 um. A top balanced and repaired on the interim views can meet sign-off's final views with misses up to that size at the tiles' pins, as ``signoff help closing`` warns for abstracts taken from the tree stage. This build therefore shows that the spread stage places, clocks and routes to 0 violations; it is not the top to sign off. Its ECO stage was not run: it was stopped at the landing. The next step is ``make array`` without ``BLOCK_VIEWS``, which starts the top again from its floorplan on the tile's final views (about 4.5 h to the routed database at this build's pace, before the ECO and the final stage).
+
+Top on the final tile views
+---------------------------
+
+``make array THREADS=11`` (the thread count that ``make signoff`` gives the top), without ``BLOCK_VIEWS``, at commit ``577843c``: floorplan, scan, placement, tree and route on the tile's final LEF and Liberty views, from the floorplan on. Before the tree stage, two settings of the top changed (``flow/gpm_array/setup.tcl``), both from the route stage's hold report of the build above:
+
+- The tree's wires are estimated on M6 (``cts_wire_layer``), not M5. On the routed top above, the clock nets' wire lay 12.5 mm on M6, 5.5 mm on M7 and 11.2 mm on M2 to M5 (read from its routed database by a probe script, not committed). With the M5 estimate (19 ohm/um against M6's 12), the tree stage put the launching register of the -35.34 ps path, ``u_err_ingest.write_second[4]`` behind the write clock gate, at 873.6 ps and its chain neighbour ``u_err_buffer.g_sram[3].read_issued`` at 992.8 ps; the route stage put them at 796.3 and 961.5 ps. The launch path's heavily loaded stages lost 77 ps and the capture path, with seven delay cells, 31 ps, so a scan-in hold of +13.7 ps at SS became -35.34 ps.
+- The hold margin at SS after the tree is 10 ps, as at FF (it was 5), since the top's ECO swaps thresholds only and cannot slow a path from one register straight to the next one's scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - floorplan, scan
+     - 548 s for the floorplan; tiles at the same places (x 12.096 to 1093.068 um, y 172.8 um)
+   * - placement (ideal clock)
+     - 828 s; setup -51.6 ps at SS, ``u_clock_reset.core_rst`` through its synchronous-reset buffer tree (six buffers, 65 loads on the last) to ``u_best_select.g_capture[1].g_record[0].record_r[31]``; 51,009 standard cells without taps, 26 of them SLVT
+   * - tree, register means at SS
+     - tiles 840.9 ps, the top's ``clk`` registers 830.7 ps, ``reg_clk`` registers 810.3 ps: 30.6 ps apart (at most 30); SRAMs 831.2 ps
+   * - tree, register means at FF
+     - tiles 478.4 ps, ``clk`` registers 456.8 ps, ``reg_clk`` registers 471.3 ps: 21.6 ps apart; SRAMs 452.0 ps
+   * - tree's repairs
+     - setup -0.93 ps after the first setup repair; hold at FF 5,281 buffers, at TT and SS none needed (SS hold +24.24 ps); then setup +2.15 ps at SS; 58,724 standard cells without taps, 244 SLVT (0.4%); the tree stage took 286 s
+   * - global route (route stage)
+     - setup on its parasitics -61.1 ps at 265 endpoints (the worst a ``bc_data`` register of ``g_bcast_stage[0]``, then ``bc_data`` pins of tile 7), +0.21 ps after ``repair_timing`` (178 cells resized, 172 of them threshold swaps)
+   * - detailed route, eleven threads
+     - 0 violations after 28 iterations (35,639, 8,168, 6,461, 1,231, 763, then down to 10 by the 19th and 3 from the 22nd to the 27th), 2 h 59 min, peak memory 32.5 GB; 2,401,688 um of wire, 1,009,952 vias; the route stage took 15,002 s
+   * - route stage's report (SS, global-route parasitics)
+     - setup +0.21 ps, hold +4.68 ps (the build above: +2.91 and -35.34 ps)
+
+The reg_clk registers' mean at SS lies 30.6 ps from the tiles' at the tree stage, just outside the 30 ps window, on placement parasitics. The balance script sets reg_clk against the top's ``clk`` registers alone (-20.0 ps at SS, +14.7 ps at FF), not against the tiles; ``make check-clock-window`` on the final top will judge the window on extracted parasitics.
+
+The route stage's figures are on global-route parasitics. The ECO stage (``ECO_MODE_gpm_array=swap``) then extracted the routed top (``flow/eco_extract.tcl``) and timed it with the tile's final views, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase of ECO round 1 (extraction)
+     - result
+   * - hold at FF
+     - -51.01 ps, ``ref_in_data[227]`` into ``g_tile[0].u_tile`` (the tile view's hold time 117.3 ps at the tile's clock pin, which the clock reaches at 382.4 ps, against the port budget's reference register at 417.9 ps); 133 electrical misses at FF; 6 cells slowed by threshold swaps, which left -51.01 ps
+   * - hold at SS
+     - -36.41 ps; 631 electrical misses at SS; no cell could be slowed
+   * - setup at SS
+     - -72.02 ps before and -55.58 ps after 188 threshold swaps; 764 electrical misses counted over the phases, not repaired (swap mode adds no cell)
+
+``scripts/clock_window.tcl`` (the check behind ``make check-clock-window``) was run on the routed database with this extraction (``DATABASE`` and ``SPEF`` set to them, not the final database):
+
+- SS: the tiles' registers at 927.9 ps, the top's ``clk`` registers at 803.6 ps (+124.3 ps), ``reg_clk`` registers 14.9 ps before those; means from 788.7 to 956.4 ps, 167.7 ps apart (at most 30). At the tree stage, on placement parasitics, the balance script had them at 840.9 and 830.7 ps.
+- FF: tiles 544.5 ps, ``clk`` registers 446.7 ps (+97.9 ps), 120.8 ps apart; at the tree stage 478.4 and 456.8 ps.
+
+So the extraction puts the tiles' clock 87 ps later at SS than the tree stage's estimate did, and the top's own registers 27 ps earlier. The trunk to the tiles' clock pins (17 ``clktrunk_centre`` nets) lies 1.54 mm on M6, 0.17 mm on M7 and 0.13 mm on M3 to M5, so the layer of the estimate is not the cause: on M6 as estimated, each long trunk stage is slower in the extraction (at FF, 78.8 ps for the repeater after ``clktrunk_centre`` and 92.6 ps for ``clktrunk_centre_0``). The port budgets and the tile pins' hold follow from that offset: the hold misses at the tiles' inputs and the setup misses are the size of it. The earlier routed top (``e1865bb``, M5 estimate) had its means 128.4 ps apart at SS and 93.9 ps at FF, the same fault. A probe script (not committed) read the trunk's arrivals at SS on the routed database twice, first with the tree stage's estimate (placement parasitics, clock wire as M6) and then with the extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk net (driver to its farthest load)
+     - estimate (ps)
+     - extraction (ps)
+   * - ``clktrunk_centre_net``
+     - 185.2 to 208.7
+     - 172.8 to 215.1
+   * - ``clktrunk_centre_0_repeat_net``
+     - 282.4 to 303.2
+     - 295.9 to 344.1
+   * - ``clktrunk_centre_0_net``
+     - 381.8 to 405.3
+     - 439.1 to 490.5
+   * - ``clktrunk_centre_0_1_net``
+     - 480.0 to 495.9
+     - 585.6 to 609.0
+   * - clock pins of tiles 0, 3 and 7
+     - 555.9, 555.5, 554.4
+     - 633.6, 670.4, 636.7
+
+On each long trunk net the wire's own delay is about twice the estimate (42.4 against 23.5 ps on the first, 48.2 against 20.8 ps on the repeater's, 51.4 against 23.5 ps on the next), and the drivers slow under the larger load; the tiles' clock pins, within 1.5 ps of each other in the estimate, lie 36.8 ps apart in the extraction. The trunk nets carry no non-default rule, so they are routed at the minimum width and spacing of M6 through the broadcast band; coupling to the signal wires beside them is a likely cause, which was not measured apart. The fix that follows is a non-default rule of double width and spacing on the trunk nets, and a balance that reads the trunk on parasitics close to the extraction; neither has been run.
+
+This build is therefore not taken to sign-off; the next step is the trunk's non-default rule and a balance of the top's registers against the tiles on parasitics nearer the extraction than the placement estimate, then to repair the remaining hold with buffers, which in this flow costs a whole detailed route of the top (about three hours).

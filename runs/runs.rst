@@ -216,6 +216,16 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 after 9 iterations of the detailed router (27,774 after the first)
      - 58,801 cells after the tree
      - array_route.rst
+   * - array on the final tile views, tree estimated on M6 (``577843c``)
+     - top
+     - route, 0 violations; ECO round 1 (threshold swaps) on the extraction
+     - -51.6 after placement (ideal clock); +2.15 after the tree's repairs; -61.1 on the global route, +0.21 after its repair; -72.02 on the extraction, -55.58 after 188 threshold swaps
+     - 
+     - +24.24 at SS after the tree's repairs; +4.68 at SS in the route stage's report; -51.01 at FF and -36.41 at SS on the extraction
+     - 0: the global route stops with an error on overflow
+     - 0 after 28 iterations of the detailed router (35,639 after the first)
+     - 58,724 standard cells after the tree
+     - array_route.rst
 
 RTL freeze
 ----------
