@@ -331,3 +331,5 @@ So the extraction puts the tiles' clock 87 ps later at SS than the tree stage's 
 On each long trunk net the wire's own delay is about twice the estimate (42.4 against 23.5 ps on the first, 48.2 against 20.8 ps on the repeater's, 51.4 against 23.5 ps on the next), and the drivers slow under the larger load; the tiles' clock pins, within 1.5 ps of each other in the estimate, lie 36.8 ps apart in the extraction. The trunk nets carry no non-default rule, so they are routed at the minimum width and spacing of M6 through the broadcast band; coupling to the signal wires beside them is a likely cause, which was not measured apart. The fix that follows is a non-default rule of double width and spacing on the trunk nets, and a balance that reads the trunk on parasitics close to the extraction; neither has been run.
 
 This build is therefore not taken to sign-off; the next step is the trunk's non-default rule and a balance of the top's registers against the tiles on parasitics nearer the extraction than the placement estimate, then to repair the remaining hold with buffers, which in this flow costs a whole detailed route of the top (about three hours).
+
+After the ECO's one round, the final stage wrote the top's final database, GDS and views (699 s). ``signoff run signoff/gpm_array.toml -j 10 --record`` was started on them and stopped at the landing after 1,032 s, before drc, lvs, ir and routing had ended, so it recorded nothing. Its judged checks: lock, size, structure, design, crossings, equiv, bench, placement, coverage, rtl, gatesim, grid, parasitics, corners, power, mutants, constrained, exceptions and sdc pass; macros passes (its pending row, which predates the final views, was removed); slack reads output setup -55.6 ps at SS (``ref_out_data`` of tile 7, 72 of 626 endpoints) and hold -36.4 ps at SS, -42.9 ps at TT and -51.0 ps at FF (``ref_in_data`` and ``scan_in`` into tile 0, 571 of 28,343 endpoints at FF); electrical 631 pins over the slew limit at SS (worst 0.4109 ns), 134 at TT and 133 at FF; clocks 76.1 ps of clock slew at TT at 21 pins (at most 60).

@@ -35,7 +35,7 @@ RTL freeze was declared at commit `4e583cf`. The one RTL change since is the bro
 
 Closed in this landing:
 - the cause of the routed top's scan-in hold miss (-35.34 ps at SS on the interim build): the tree stage estimated the clock wire as M5 where the global route puts most of it on M6. With the M6 estimate and a 10 ps hold margin at SS (commit `577843c`), the route stage's report on the final tile views reads hold +4.68 ps at SS
-- the top built on the tile's final views: placed, clocked and routed to 0 violations (route stage 15,002 s on 11 threads), with its ECO's first round run on the extraction
+- the top built on the tile's final views: placed, clocked and routed to 0 violations (route stage 15,002 s on 11 threads), with its ECO's first round run on the extraction and its final database and GDS written; an unfinished sign-off run on it (stopped at the landing before drc, lvs, ir and routing ended) passes macros and 18 other checks and reads output setup -55.6 ps, hold -51.0 ps at FF, 631 slew misses at SS and 76.1 ps of clock slew at TT (runs/array_route.rst)
 
 Open, each in signoff/pending with its figure:
 - the top's clock trunk to the tiles: on the extraction its long wires are about twice as slow as estimated, so the tiles' registers are clocked 124.3 ps (SS) after the top's, setup reads -72.02 ps, hold -51.01 ps at FF, and 631 electrical misses stand at SS. The fix in view, not run, is a non-default rule of double width and spacing on the trunk and a balance on parasitics nearer the extraction, then a buffer ECO. The top's slack, electrical, clocks, macros, drc and levels rows are not judged by sign-off on the current RTL
