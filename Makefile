@@ -42,6 +42,10 @@ ECO_MODE ?= repair
 # detailed route reroutes the whole block (DRT-1231 on untouched nets, seen on the tile), as long
 # again as the top's first route.
 ECO_MODE_gpm_array ?= swap
+# A level listed here ends its ECO stage with a patch round of its own (flow/LEVEL/patch.tcl and
+# patch_route.tcl): cells added where the swaps cannot reach, and only their nets routed again.
+# One round, since a round's route is a whole detailed route of the top (about two hours).
+eco_patch_gpm_array := flow/gpm_array/patch.tcl flow/gpm_array/patch_route.tcl
 eco_mode = $(or $(ECO_MODE_$(1)),$(ECO_MODE))
 build/%/eco/mode: FORCE
 	@mkdir -p $(@D)
@@ -97,7 +101,7 @@ build/$(1)/route/inputs.sha256: build/$(1)/cts/cts.odb flow/route.tcl sdc/$(1)_f
 build/$(1)/route/route.odb: build/$(1)/route/inputs.sha256
 	$$(call timed,openroad,$(1),DESIGN=$(1) $$(OPENROAD) flow/route.tcl)
 
-build/$(1)/eco/inputs.sha256: build/$(1)/route/route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl build/$(1)/eco/mode sdc/$(1)_func.sdc $$($(1)_common) FORCE
+build/$(1)/eco/inputs.sha256: build/$(1)/route/route.odb flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl build/$(1)/eco/mode sdc/$(1)_func.sdc $$($(1)_common) $$(eco_patch_$(1)) FORCE
 	$$(call hash_inputs,eco)
 # Two rounds: the second repairs what the first left, on parasitics extracted from the first's
 # route, and passes the database on unrouted when nothing is left. A round that changed nothing
@@ -116,7 +120,20 @@ build/$(1)/eco/eco.odb: build/$(1)/eco/inputs.sha256
 			|| { tail -n 30 $$(@D)/eco_route_$$$$round.log; exit 1; }; \
 		cp $$(@D)/eco.odb $$(@D)/eco_round$$$$round.odb; input=$$(@D)/eco_round$$$$round.odb; \
 		cat $$(@D)/touched_hold.txt $$(@D)/touched_hold_slow.txt $$(@D)/touched_setup.txt | grep -q . || break; \
-	done; echo $$$$(( $$$$(date +%s) - start )) > $$(@D)/seconds
+	done; \
+	if [ -n "$$(eco_patch_$(1))" ]; then input=$$(@D)/eco.odb; for round in 1; do \
+		DESIGN=$(1) ECO_INPUT=$$$$input $$(OPENROAD) flow/eco_extract.tcl > $$(@D)/patch_extract_$$$$round.log 2>&1 \
+			|| { tail -n 30 $$(@D)/patch_extract_$$$$round.log; exit 1; }; \
+		for phase in clock hold hold_slow electrical; do \
+			DESIGN=$(1) PHASE=$$$$phase PATCH_ROUND=$$$$round PATCH_INPUT=$$$$input $$(OPENROAD) flow/$(1)/patch.tcl \
+				> $$(@D)/patch_$$$${phase}_$$$$round.log 2>&1 || { tail -n 30 $$(@D)/patch_$$$${phase}_$$$$round.log; exit 1; }; \
+		done; \
+		cat $$(@D)/patch_touched_*.txt | grep -q . || break; \
+		DESIGN=$(1) $$(OPENROAD) flow/$(1)/patch_route.tcl > $$(@D)/patch_route_$$$$round.log 2>&1 \
+			|| { tail -n 30 $$(@D)/patch_route_$$$$round.log; exit 1; }; \
+		cp $$(@D)/patch_route.odb $$(@D)/patch_round$$$$round.odb; input=$$(@D)/patch_round$$$$round.odb; \
+	done; if [ $$$$input != $$(@D)/eco.odb ]; then cp $$$$input $$(@D)/eco.odb; fi; fi; \
+	echo $$$$(( $$$$(date +%s) - start )) > $$(@D)/seconds
 
 build/$(1)/final/inputs.sha256: build/$(1)/eco/eco.odb flow/final.tcl flow/views.tcl flow/$(1)/eco.tcl sdc/$(1)_func.sdc $$($(1)_common) FORCE
 	$$(call hash_inputs,final)

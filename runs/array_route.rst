@@ -423,3 +423,30 @@ After the ECO's one round, the final stage wrote the top's final database, GDS a
 - faults: an error on ``channels_wide``, whose command ``make check-channels`` fails on the clean top already (the 12.096 um end channels), so the planted fault cannot be shown; the other four pass. A pending row now states it.
 
 The verdict is SIGNOFF FAIL gpm_array (24 passed; failed: drc, levels, faults; open: slack, clocks, electrical), 16 figures written to runs/signoff.csv (among them setup -0.004885 ns, hold -0.015039 ns, 194.42 mW, 2,397,920 um of wire). Of the failures, drc and levels fail only on stale pending rows, and faults on the channel miss. The run took about 55 minutes on 12 cores.
+
+Patch round
+-----------
+
+The threshold-swap ECO adds no cell, so the hold misses, the slew misses and the clock slew of the top of ``3db6d1c`` stayed. The ECO stage of the top now ends with a patch round of its own (``flow/gpm_array/patch.tcl`` and ``patch_route.tcl``, ``eco_patch_gpm_array`` in the Makefile): an extraction of the swapped database, then four sessions, each at one corner, and a route. Before writing it, the misses were read on the final database with sign-off's SS parasitics (a scratch probe, not committed): the 703 slew misses lie on 210 nets, 128 of them driven straight by a register (``SDFHx1``, the broadcast stages' and ``u_best_select``'s records), 38 by long-wire buffers (``BUFx16f``) and a few by placement buffers with 41 to 96 loads (59 misses on one net); the clock slew lies on two leaf nets of ``u_best_select.g_level[0].u_stage_gate``, each with ten registers over 97 um and its buffer at one end (93.1 and 80.1 ps at SS on the ECO's extraction; sign-off read 83.2 ps at TT on the first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase (corner)
+     - what it does
+   * - clock (SS)
+     - splits each clock leaf net whose register clock pins exceed ``patch_clock_slew`` (60 ps at SS): the registers of the half away from the leaf buffer move to a copy of that buffer at their centroid, driven from the same upstream net, so every register keeps its number of buffers from the root
+   * - hold (FF), hold_slow (SS)
+     - a ``BUFx2`` in front of each pin below 5 ps of hold, a round at a time, as the repair mode of ``flow/eco.tcl`` does
+   * - electrical (SS)
+     - ``repair_design`` with 20% margins, with the held ports released
+   * - route
+     - incremental global route of the touched nets (each marked by one pin connected anew inside the incremental window), then the detailed router
+
+First try, from the swapped database of ``3db6d1c`` (``make array-eco THREADS=11``, scripts not committed in that form): the clock phase split the two leaf nets (hold at SS then read -20.59 ps, since the new nets count without wire); at FF the hold phase met -49.17 ps and put in 149 buffers over six rounds, after which hold read +5.01 ps at FF and +9.83 ps at SS, where the slow phase found nothing; the electrical phase counted 703 misses at SS, and ``repair_design`` put in 889 buffers on 1,023 nets and resized 10 cells (setup then -6.85 ps on this session's mixed parasitics); 1,801 nets were to be routed again. That version kept the wires of every other net. The global route ended in about a minute, but the detailed router walked the whole die in each iteration all the same: 27.5 minutes for the first (5,274 violations), 29 for the second (1,262), and in its third it stopped:
+
+::
+
+   [ERROR DRT-1231] Pin u_err_buffer.g_sram\[2\].read_register\[102\]$_DFF_P_/D does not have access point
+
+The pin's net, the SRAM's read data, was touched by no phase, and no new or moved cell lies beside the register. The tile's first repair-mode ECO had stopped in the same way (``flow/eco_route.tcl``). The route of the patch round now destroys every wire after the incremental global route and routes the whole top in detail on the guides: the untouched nets keep the route stage's guides, and the time is that of a whole detailed route (1 h 57 min in the route stage), which the kept wires had not saved.

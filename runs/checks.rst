@@ -78,4 +78,16 @@ On the final top of commit 3db6d1c
    * - FF
      - fails: setup WNS +194.0 ps, hold WNS -15.0 ps (TNS -186.6 ps); one boundary class misses, hold port to tile -0.3 ps (``ref_in_data[117]`` into tile 0's ``u_ref_pipe.ref_out_data[117]``); top to tile +73.1, tile to tile +67.9, tile to top +11.6, tile to port +87.7 ps
 
-The flat setup figure of the ``bc_data[160]`` path is 36.5 ps worse than sign-off's on the tile's view; the cause (the view's model of the tile's clock tree against the flat clock path with its derates, or the crossing net's parasitics) was not looked into. Mode shift was not run.
+In mode shift, on the same databases (each corner with its own ``OUT`` folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - result
+   * - SS
+     - fails: setup WNS +901.0 ps, hold WNS -8.1 ps (TNS -8.1 ps); hold inside a tile reads 7.7 to 7.8 ps worse flat than alone
+   * - FF
+     - fails: setup WNS +923.6 ps, hold WNS -15.0 ps (TNS -1,597.3 ps), one boundary class with negative slack; hold inside a tile reads the same flat as alone
+
+Cause of the gap on ``bc_data[160]``. The flat setup figure of that path is 36.5 ps worse than sign-off's on the tile's view. The flat path (a ``report_checks`` through the tile pin, SS) reaches the pin with 119 ps of slew, after a stage register (``SDFHx1``, 378 ps of slew on its 24 fF output) and two long-wire buffers; inside the tile the first cell, a hold buffer, takes 97.5 ps from the driver before the pin to its output. The tile's Liberty views come from OpenSTA's ``write_timing_model``, and their setup and hold values are scalars, not tables by input slew: they hold the slew of the constraints' driving cell (``BUFx2``) at each data input, whatever slew the top brings. Written again by hand from the final tile at SS (scratch sessions, not committed), the setup value of ``bc_data[160]`` (falling) reads -166.4 ps with the driving cell, as in the committed view; without the driving cell it reads -176.5 ps at 0 ps of input slew and -142.8 ps at 119 ps. So about 24 ps of the gap is the view's input slew; the rest was not taken apart. The views are optimistic for setup at any tile input that the top drives slowly, and pessimistic for hold there. A view written from the slow end of the slews that the top brings (for setup) and the fast end (for hold) would need the tile's final stage and then the whole top again, and was not run; flat timing is the check that covers it meanwhile.

@@ -91,3 +91,11 @@ set route_repair_design 1
 # and hold at FF and SS to 5 ps.
 set eco_setup_margin 5
 set eco_hold_margin [dict create hold 5 hold_slow 5]
+# patch rounds after the swaps (flow/gpm_array/patch.tcl): the register clock pins' slew at SS
+# that splits a clock leaf (sign-off's limit is 60 ps at TT; the worst pin read 93.1 ps at SS on
+# the ECO's extraction where sign-off read 83.2 ps at TT), the hold margin and its delay cell,
+# and the electrical repair's margin in percent
+set patch_clock_slew 60.0
+set patch_hold_margin 5
+set patch_hold_cell BUFx2_ASAP7_75t_R
+set patch_slew_margin 20
