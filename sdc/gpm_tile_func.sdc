@@ -7,8 +7,14 @@ set_case_analysis 0 [get_ports scan_en]
 
 # boundary
 # A timing model of the tile leaves its clock pin undriven, because the level above drives
-# that pin through its own tree.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# that pin through its own tree. The final views are written with no driving cell at all: the
+# data inputs get the slew that the view is characterized at (timing_model_slew), since the
+# model's setup and hold values are scalars taken at one input slew, whatever drives the pin.
+if {[info exists ::timing_model_slew]} {
+    set_input_transition $::timing_model_slew [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 if {![info exists ::timing_model]} { set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk] }
 set_load 5 [all_outputs]
 

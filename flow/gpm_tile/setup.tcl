@@ -62,3 +62,11 @@ set eco_setup_margin 15
 # held one violation for 25 iterations; swaps keep the round's clean wires. Sizing in the first
 # round ran on a global route's parasitics, which read +13.7 ps where the extraction read -54.5.
 set eco_vt_round 1
+
+# final
+# The timing views' setup and hold values are scalars, taken at one slew at each data input
+# (flow/views.tcl): hold at 0 ps, the fastest that the level above can bring, and setup at this
+# slew, which the views also set as the data inputs' max_transition, so that the level above
+# repairs any input that it drives more slowly. On the top of commit 3db6d1c, flat timing read the
+# slowest broadcast input at 119 ps of slew at SS.
+set view_setup_slew 150.0
