@@ -236,6 +236,26 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 after 10 iterations of the detailed router (36,856 after the first)
      - 4,424 hold buffers at FF after the tree
      - array_route.rst
+   * - tile rebuilt from a clean build folder, views at two input slews (``3c442b9``)
+     - tile
+     - final, SIGNOFF PASS
+     - +6.0
+     - 0
+     - +2.55
+     - 0
+     - 0
+     - 44,023 cells, figures as before; views' setup values +24.9 ps on average at SS
+     - tile_route.rst
+   * - array on the tile's views at two input slews, slew repaired before the tree
+     - top
+     - clock tree; not routed
+     - -44.1 after placement (ideal clock); +0.47 after the tree's repairs
+     - -0.17 placed
+     - +45.1 placed; -95.69 at FF before the tree's hold repair, +9.16 after it (4,070 buffers); +14.71 at the last phase
+     - not routed
+     - not run
+     - 109,670 um2 with macros placed (39%), 110,389 after the tree
+     - array_route.rst
 
 RTL freeze
 ----------

@@ -266,3 +266,29 @@ Rebuild on a new build machine
 ------------------------------
 
 The build folder did not survive a change of build machine, so the tile was built again from a clean ``build/`` with ``make tile THREADS=8`` on the scripts of commit ``1a03130`` (the tile's inputs are those of ``ec973a0``). Stage times (``make times``): synthesis 31 s, floorplan 21 s, scan 21 s, placement 177 s, tree 171 s, route 3,364 s, ECO 9,715 s and final 83 s; the route and the ECO ran beside the top's layout (seven or eight threads of its own on the same 15 cores), hence longer than before. ``signoff run signoff/gpm_tile.toml -j 4 --record`` on the rebuilt tile gave **SIGNOFF PASS gpm_tile** again, 27 checks passed, with every figure as before: setup at SS +6.0 ps (0.006001 ns), hold +2.55 ps, 29,454 endpoints timed, 14.543 mW, wire length 344,020 um. runs/signoff.csv is unchanged by that run's record, so the tile's build repeats exactly at eight threads.
+
+Views at two input slews, and a second rebuild
+----------------------------------------------
+
+The tile's Liberty views come from OpenSTA's ``write_timing_model``, whose setup and hold values at each data input are scalars taken at the slew that the constraints put on the input. Until commit ``3c442b9`` that was the slew of the constraints' driving cell (``BUFx2``), whatever the top brings: flat timing of the top of ``3db6d1c`` read one broadcast input at 119 ps of slew and that path 36.5 ps worse than sign-off on the view (runs/checks.rst). ``flow/views.tcl`` now writes each corner's model twice, in the corner's own session and with no driving cell on the data inputs (``timing_model_slew`` in ``sdc/gpm_tile_func.sdc``): at 0 ps of input slew for the hold values and at 150 ps (``view_setup_slew``, tile setup) for the setup values. It merges the two, failing where they differ outside their timing groups (seen to fail on a model with one line changed, in a scratch run), and gives each data input a ``max_transition`` of 150 ps, so that the top's repair and sign-off's electrical check hold the top to the slew at which the setup values were taken.
+
+The build folder was lost again with a change of build machine, and the tile was built from a clean ``build/`` with ``make tile THREADS=8`` on commit ``3c442b9``, whose tile inputs differ from ``ec973a0`` in the constraints' new branch (used only by the views) and the views script. Every stage gave the figures of the records above: the detailed router's 3,308 violations after its second iteration, and the final stage's report on the final SPEF, setup at SS +5.74 ps and hold at FF +0.44 ps. Stage times: route 3,749 s and ECO 9,361 s (partly beside a CI run of four threads), final 98 s. Each corner's view took 1,308 setup groups from the 150 ps model and put ``max_transition`` on 1,309 data inputs (``views_CORNER.log``).
+
+Against views written the former way from the same final database (scratch sessions with the constraints of commit ``7303848``, not committed), the larger of each input's rise and fall values moved as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup values, 1,308 inputs
+     - hold values, 1,308 inputs
+   * - SS
+     - +24.9 ps on average (-9.3 to +32.8)
+     - +10.0 ps on average (+5.1 to +27.0)
+   * - FF
+     - +16.3 ps on average (+3.7 to +23.6)
+     - +4.7 ps on average (+2.4 to +11.9)
+
+Both values rose, so the former views were optimistic for setup wherever the top drives a tile input at more than the driving cell's slew, and for hold at every input. The top is placed and balanced on the new views from its placement on.
+
+``signoff run signoff/gpm_tile.toml -j 4 --record`` on the rebuilt tile gave **SIGNOFF PASS gpm_tile**, 27 checks passed, with every figure as before (setup at SS +6.0 ps, hold +2.55 ps, 29,454 endpoints timed, 14.543 mW, 344,020 um of wire); runs/signoff.csv is unchanged by its record. Sign-off times the tile on its own netlist and parasitics, not on its views, so the change of views does not reach these figures; the top's sign-off reads the views.

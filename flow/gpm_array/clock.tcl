@@ -1,3 +1,15 @@
+# Slew on placement parasitics, before the tree. The placement stage's repair_design (flow/place.tcl)
+# runs just after the scan chains are stitched and found 5 slew misses on the placed top of commit
+# 3c442b9, where a session with estimate_parasitics -placement on the placed database reads 313 at
+# SS, worst 427 ps: a register's QN on a stitched scan net to the next flop's SI up to 97 um away
+# (u_best_select's records into a broadcast stage). In a scratch session on that database, with
+# both corners and the constraints' case analysis as here, this repair put 298 buffers on 195 nets
+# and left none. Sign-off of commit 3db6d1c read its worst slew miss (0.4421 ns) at such a scan
+# input, of a broadcast stage register. The tile's placement has 10 such misses, which its later
+# stages mend; its placement script is left as it is, so that the signed-off tile is built again
+# unchanged.
+estimate_parasitics -placement
+repair_design
 # The kit estimates clock wires at 51 ohm/um, while the tree is routed on M5 at about 19.
 set_wire_rc -clock -layer $cts_wire_layer
 

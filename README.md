@@ -6,7 +6,7 @@
 
 The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and a clean rebuild on a new build machine at commit `1a03130` gave the same verdict and the same figures. The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`). At commit `3db6d1c` the top's clock trunk to the tiles took a rule of double spacing, after the extraction of the build before it (`577843c`) had read the trunk's long wires at about twice their estimated delay and clocked the tiles 124.3 ps after the top's registers. Built with `make array THREADS=11` from its tree stage on, routed to 0 violations and taken through its threshold-swap ECO to its final database, the top of `3db6d1c` has its register means 28.0 ps apart at SS and 21.0 ps at FF on its extraction, and `signoff run signoff/gpm_array.toml` gives SIGNOFF FAIL with 24 checks passed: setup -4.9 ps at one endpoint and hold -15.0 ps at FF, with every port path passing, 703 slew misses at SS and 83.2 ps of clock slew at TT; drc and levels failed only on pending rows that the run showed stale (now removed), and the channel fault could not be shown while the channel check fails on the clean top (runs/array_route.rst, section Trunk on a spacing rule; runs/signoff.csv). The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes commit `3db6d1c` and the records that follow it.
+**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and clean rebuilds on new build machines at commits `1a03130` and `3c442b9` gave the same verdict and the same figures. Since commit `3c442b9` the tile's Liberty views hold their setup values at 150 ps of input slew and their hold values at 0 ps, with 150 ps as each data input's `max_transition`; against the former views, which took both at the driving cell's slew, the setup values rose by 24.9 ps on average at SS and the hold values by 10.0 ps (runs/tile_route.rst, section Views at two input slews). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`). At commit `3db6d1c` the top's clock trunk to the tiles took a rule of double spacing, after the extraction of the build before it (`577843c`) had read the trunk's long wires at about twice their estimated delay and clocked the tiles 124.3 ps after the top's registers. Built with `make array THREADS=11` from its tree stage on, routed to 0 violations and taken through its threshold-swap ECO to its final database, the top of `3db6d1c` has its register means 28.0 ps apart at SS and 21.0 ps at FF on its extraction, and `signoff run signoff/gpm_array.toml` gives SIGNOFF FAIL with 24 checks passed: setup -4.9 ps at one endpoint and hold -15.0 ps at FF, with every port path passing, 703 slew misses at SS and 83.2 ps of clock slew at TT; drc and levels failed only on pending rows that the run showed stale (now removed), and the channel fault could not be shown while the channel check fails on the clean top (runs/array_route.rst, section Trunk on a spacing rule; runs/signoff.csv). The build folder, with the top's routed databases, was lost with a change of build machine; the top was built again on the new tile views through placement and its tree stage (commit `3c442b9` and after, runs/array_route.rst, section Second patch try), and the routed figures above and below remain those of `3db6d1c`, on the former tile views. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes commit `3db6d1c` and the records that follow it.
 
 ![final gpm_array, cells coloured by unit](runs/gpm_array_final.png)
 
@@ -38,18 +38,19 @@ The final top of `3db6d1c` (1,105.2 x 257.3 um, `make runs/gpm_array_final.png`,
 RTL freeze was declared at commit `4e583cf`. The one RTL change since is the broadcast stage (`bcast_stage`, commit `e28a353`), made for the top's global-route report above, as the plan provides. RTL freeze now stands at commit `e28a353`: later RTL changes need a reason from a report, a review or a failing test.
 
 Closed in this landing:
-- the cause of the top's clock offset on the extraction of `577843c`: the trunk's long nets ran at minimum spacing beside the broadcast bus, read 24 to 49% more wire capacitance than the estimate, mostly coupling, and put the tiles' clock pins 75.4 to 120.3 ps later than estimated (`scripts/clock_trunk.tcl`, a new report). With a double-spacing rule on the trunk's 19 nets and the top's registers aimed 15 ps after the tiles (commit `3db6d1c`), the tiles' clock pins lie within 17.8 ps of the estimate and the register means 28.0 ps apart at SS and 21.0 ps at FF (167.7 and 120.8 ps before); the top's route stage took 10,774 s (15,002 s before)
-- sign-off of the top of `3db6d1c` run to its verdict (SIGNOFF FAIL, 24 passed): every port path now passes (output setup was -55.6 ps, hold at the tiles' inputs -51.0 ps at FF); drc, ir, lvs, levels, macros, power and routing pass; the drc and levels rows of signoff/pending were stale and are removed (runs/array_route.rst, runs/signoff.csv)
-- the BIST gate check on the final netlist, which lacked a model of the SLVT clock gate; it passes on the final top of `577843c`, as does the IR check of each tile instance (worst 1.888%); flat timing was run on that top at SS and FF in mode func and fails (runs/checks.rst)
+- the tile's views at the slews that the top can bring: setup values at 150 ps of input slew, hold values at 0 ps, merged from two models written in each corner's own session, and a `max_transition` of 150 ps on each data input (`flow/views.tcl`, commit `3c442b9`); the tile rebuilt from a clean build folder with them gives SIGNOFF PASS with the same figures (runs/tile_route.rst)
+- the cause of most of the top's slew misses at scan inputs: the placement stage's repair runs on the nets that scan stitching has just made without their wire (5 misses found, 313 on placement parasitics on the placed top of `3c442b9`); the top's tree stage now repairs them first (`flow/gpm_array/clock.tcl`; 298 buffers on 195 nets left none in a scratch session) (runs/array_route.rst)
+
+Earlier landings closed the trunk's clock offset (a double-spacing rule, commit `3db6d1c`), ran the top's sign-off to its verdict on `3db6d1c`, and passed the BIST gate check and the tile IR check on the final top of `577843c`.
 
 Open, each in signoff/pending with its figure:
-- the top's slack (setup -4.9 ps at one endpoint, hold -15.0 ps at FF at 46 endpoints), its 703 slew misses at SS and its clock slew (83.2 ps at TT on 20 `u_best_select` clock pins). The threshold-swap ECO adds no cell; a repair-mode ECO, which reroutes the whole top (about 2 h of detailed route), or a route-stage slew repair with a margin are the next steps, not run
+- the top on the new tile views is built through its tree stage only; its route (about 3 h), ECO with the patch round (a whole detailed route, about 2 h more), final stage and sign-off are still to run. The last routed top (`3db6d1c`, former views) had setup -4.9 ps at one endpoint, hold -15.0 ps at FF at 46 endpoints, 703 slew misses at SS and clock slew 83.2 ps at TT on 20 `u_best_select` clock pins; the patch round that answers the last three (clock leaves split, hold buffers, slew repair with margins) was cut off by the change of build machine in its detailed route, unread
 - the clock arrival window on the SRAMs: 10 SRAM clock pins at SS lie up to 31.7 ps after the top's registers, where the balance set them 20 ps ahead on the estimate
-- flat timing across the hierarchy: on the top of `3db6d1c` in mode func it fails with setup -41.4 ps at SS on the path that sign-off reads at -4.9 ps on the tile's view, and hold -15.0 ps at FF (runs/checks.rst); placed timing of the top (-51.6 ps, the core reset's buffer tree), and the end channels (12.096 um against 12 um)
+- flat timing across the hierarchy: on the top of `3db6d1c` in mode func it fails with setup -41.4 ps at SS on the path that sign-off reads at -4.9 ps on the tile's view, and hold -15.0 ps at FF (runs/checks.rst); placed timing of the top (-44.1 ps on the new tile views, commit `3c442b9`, the core reset's buffer tree), and the end channels (12.096 um against 12 um)
 - the planted channel fault, which cannot be shown while the channel check fails on the clean top (a pending row)
 - `make signoff` has not run to a verdict: a whole run takes longer than a session here
 
-Weaknesses known and not yet addressed: synthesis merges the two stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (sign-off of the top of `3db6d1c` lists no miss on it; flat timing of the top of `577843c` read -10.3 ps of hold at FF from `g_bcast_stage[1]`'s `bc_valid` into tile 3); the result latency check reaches into the search controller from a wrapper around the top bench, so it depends on that controller's state encoding and signal names; the trunk's double spacing is not checked by sign-off's routing check, which holds such nets to the LEF's spacing, and no project check measures it; the balance sets the SRAMs' clock lead and the top's aim against the tiles on the placement estimate, corrected by figures of one earlier extraction (`tile_lead_ps`), not on parasitics of the routed top. The tile's Liberty views (OpenSTA's `write_timing_model`) hold scalar setup and hold values at each data input, taken at the slew of the constraints' driving cell, so sign-off at the top reads setup at a tile input optimistically where the top drives it slowly: at `bc_data[160]` of tile 3, with 119 ps of slew, the view's setup value is about 24 ps too low, and flat timing reads that path 36.5 ps worse than sign-off (runs/checks.rst).
+Weaknesses known and not yet addressed: synthesis merges the two stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (sign-off of the top of `3db6d1c` lists no miss on it; flat timing of the top of `577843c` read -10.3 ps of hold at FF from `g_bcast_stage[1]`'s `bc_valid` into tile 3); the result latency check reaches into the search controller from a wrapper around the top bench, so it depends on that controller's state encoding and signal names; the trunk's double spacing is not checked by sign-off's routing check, which holds such nets to the LEF's spacing, and no project check measures it; the balance sets the SRAMs' clock lead and the top's aim against the tiles on the placement estimate, corrected by figures of one earlier extraction (`tile_lead_ps`), not on parasitics of the routed top. The tile's Liberty views (OpenSTA's `write_timing_model`) still hold scalar setup and hold values at each data input: setup at 150 ps of input slew, hold at 0 ps. They are pessimistic wherever the top's slew lies between, and they rest on the top keeping each tile input within 150 ps, which the views' `max_transition` hands to the top's repair and to sign-off's electrical check. The views' clock insertion is also a scalar, taken with the clock pin undriven.
 
 ## Use
 
