@@ -15,7 +15,8 @@ set out [stage_dir eco]
 #   hold         FF  a delay cell in front of each pin below the hold margin, a round at a time
 #   hold_slow    SS  the same at the slow corner
 #   electrical   SS  repair_design with margins, with the held ports released
-# and flow/gpm_array/patch_route.tcl then routes the touched nets on the routed database. Each
+# and flow/gpm_array/patch_route.tcl then routes the top again: an incremental global route of the
+# touched nets, then a whole detailed route with every wire destroyed (see that script). Each
 # session keeps the cells it found where they were (locked through the legalization).
 set phase $::env(PHASE)
 set patch_round $::env(PATCH_ROUND)
