@@ -29,7 +29,7 @@ The project's own checks cover what the sign-off command does not measure. Each 
      - six runs pass; coarse end to survivors ready 32 cycles, at most 40
    * - result latency of the top
      - ``make check-result-latency``
-     - the top bench's sustained, candidates and mixed_sizes runs pass inside ``tb/result_latency_tb.sv``, which counts the cycles from a search's last refine read to its result on the ``res_`` port: 21 cycles, at most 32 (Interface, section Result), over 528 results whose port was free at that read (commit ``16f7c91``); results held back by ``res_ready`` are not counted. The planted fault ``result_latency_late`` (the result formed 16 cycles late) fails it at 37 cycles, in ``signoff run signoff/gpm_array.toml --only faults``
+     - the top bench's sustained, candidates and mixed_sizes runs pass inside ``tb/result_latency_tb.sv``, which counts the cycles from a search's last refine read to its result on the ``res_`` port: 21 cycles, at most 32 (Interface, section Result), over 528 results whose port was free at that read (commit ``16f7c91``; the same figures with the wrapper that watches only the macro pins and tile ports, ``make check-result-latency`` on the commit that brought it); results held back by ``res_ready`` are not counted. The wrapper finds the last refine read at the twelve SRAMs' pins and the tiles' ``sv_coarse_done`` ports, not inside the search controller: a search reads one buffer's six macros at one address a cycle, its coarse words until every tile has reported, and then the same words again in the same order, the last of which ends it. Any read outside that sequence fails the run. With ``RESULT_LATENCY_LIMIT=20`` the check fails on the design as it is (21 cycles, above 20). It assumes that SRAMs 0 to 5 form buffer 0 and that the refine pass reads every coarse word again in order, and it cannot wrap a BIST run, whose reads reach all twelve macros. The planted fault ``result_latency_late`` (the result formed 16 cycles late) fails it at 37 cycles, in ``signoff run signoff/gpm_array.toml --only faults``
 
 Not run: scan shift of the top (it needs the tile's final database), the floorplan targets of the top's placed database, flat timing, the clock-arrival window and IR per tile instance, whose scripts need routed databases of both levels.
 

@@ -10,6 +10,11 @@ mkdir -p "$out"
 limit=32
 runs="sustained candidates mixed_sizes"
 
+# RESULT_LATENCY_LIMIT may only lower the limit, to see the check fail on the design as it is
+if [ "${RESULT_LATENCY_LIMIT:-$limit}" -lt "$limit" ] 2>/dev/null; then
+  limit=$RESULT_LATENCY_LIMIT
+fi
+
 for tool in verilator python3; do
   command -v "$tool" >/dev/null 2>&1 || { echo "FAIL result latency: $tool is missing"; exit 1; }
 done

@@ -50,7 +50,7 @@ Open, each in signoff/pending with its figure:
 - the planted channel fault, which cannot be shown while the channel check fails on the clean top (a pending row)
 - `make signoff` has not run to a verdict: a whole run takes longer than a session here
 
-Weaknesses known and not yet addressed: synthesis merges the two stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (sign-off of the top of `3db6d1c` lists no miss on it; flat timing of the top of `577843c` read -10.3 ps of hold at FF from `g_bcast_stage[1]`'s `bc_valid` into tile 3); the result latency check reaches into the search controller from a wrapper around the top bench, so it depends on that controller's state encoding and signal names; the trunk's double spacing is not checked by sign-off's routing check, which holds such nets to the LEF's spacing, and no project check measures it; the balance sets the SRAMs' clock lead and the top's aim against the tiles on the placement estimate, corrected by figures of one earlier extraction (`tile_lead_ps`), not on parasitics of the routed top. The tile's Liberty views (OpenSTA's `write_timing_model`) still hold scalar setup and hold values at each data input: setup at 150 ps of input slew, hold at 0 ps. They are pessimistic wherever the top's slew lies between, and they rest on the top keeping each tile input within 150 ps, which the views' `max_transition` hands to the top's repair and to sign-off's electrical check. The views' clock insertion is also a scalar, taken with the clock pin undriven.
+Weaknesses known and not yet addressed: synthesis merges the two stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (sign-off of the top of `3db6d1c` lists no miss on it; flat timing of the top of `577843c` read -10.3 ps of hold at FF from `g_bcast_stage[1]`'s `bc_valid` into tile 3); the result latency check finds the last refine read at the SRAMs' pins and assumes that the refine pass reads every coarse word again in order; the trunk's double spacing is not checked by sign-off's routing check, which holds such nets to the LEF's spacing, and no project check measures it; the balance sets the SRAMs' clock lead and the top's aim against the tiles on the placement estimate, corrected by figures of one earlier extraction (`tile_lead_ps`), not on parasitics of the routed top. The tile's Liberty views (OpenSTA's `write_timing_model`) still hold scalar setup and hold values at each data input: setup at 150 ps of input slew, hold at 0 ps. They are pessimistic wherever the top's slew lies between, and they rest on the top keeping each tile input within 150 ps, which the views' `max_transition` hands to the top's repair and to sign-off's electrical check. The views' clock insertion is also a scalar, taken with the clock pin undriven.
 
 ## Use
 
