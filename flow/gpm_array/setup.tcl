@@ -82,10 +82,11 @@ set route_layer_adjustment 0.25
 # same tree database, the worst setup slack at SS on global-route parasitics, before repair, was
 # -428.2 ps with the stock layer assignment and -87.1 ps with the one that weighs resistance.
 set route_global_options {-resistance_aware}
-# On the routed top, sign-off read slew up to 1.6 ns at the test enables of cloned clock gates
-# (scan_en, held by case analysis in the flow) and up to 0.65 ns at long scan-in and data nets,
-# none of which the placement stage's repair saw: slew is repaired again at global route.
-set route_repair_design 1
+# Slew at the test enables of cloned clock gates (scan_en, held by case analysis in the flow) and
+# at long data nets is left to the ECO's patch round, which repairs it on the extraction with the
+# held ports released. The same repair at global route, on the top of the new tile views, stopped
+# the stage with GRT-0183 (heap underflow in the 3D maze route of a net that it had just made).
+set route_repair_design 0
 # eco
 # In ECO_MODE=swap the extracted parasitics stay valid, so small margins serve: 5 ps for setup,
 # and hold at FF and SS to 5 ps.
