@@ -62,7 +62,9 @@ check-result-latency:
 # Checks across the hierarchy, on the final views of both levels. Each fails while one of its
 # inputs is missing, so none of them passes before both levels are routed.
 CHECK_STA := sta -no_init -no_splash -threads 4 -exit
+CHECK_PYTHON := $(or $(PYTHON_EXE),python3)
 FLAT_TIMING_MODES ?= func shift
+TRUNK_DEF ?= build/gpm_array/final/gpm_array.def
 
 check-flat-timing:
 	@status=0; for mode in $(FLAT_TIMING_MODES); do for corner in SS FF; do \
@@ -77,9 +79,15 @@ check-clock-window:
 		CORNER=$$corner $(CHECK_OPENROAD) scripts/clock_window.tcl || status=1; \
 	done; exit $$status
 
+# the trunk nets' routed wires against the spacing of their rule (trunk_ndr), which sign-off's
+# routing check does not measure, as it holds every net to the LEF spacing only
+check-trunk-spacing:
+	DEF=$(TRUNK_DEF) $(CHECK_PYTHON) scripts/trunk_spacing.py
+
 check-bist-gates:
 	scripts/bist_gates.sh
 
-checks-hierarchy: check-flat-timing check-ir-tiles check-clock-window check-bist-gates
+checks-hierarchy: check-flat-timing check-ir-tiles check-clock-window check-trunk-spacing check-bist-gates
 
-.PHONY: check-flat-timing check-ir-tiles check-clock-window check-bist-gates checks-hierarchy
+.PHONY: check-flat-timing check-ir-tiles check-clock-window check-trunk-spacing check-bist-gates \
+	checks-hierarchy

@@ -45,12 +45,13 @@ wait $tile_side
 cat "$out/tile-side.out"
 
 # the top's sign-off, every check, then the project's checks across the hierarchy
-names+=(array-signoff array-checks flat-timing ir-tiles clock-window bist-gates result-latency)
+names+=(array-signoff array-checks flat-timing ir-tiles clock-window trunk-spacing bist-gates result-latency)
 step array-signoff signoff run signoff/gpm_array.toml -j 12 --record
 step array-checks make checks-array "${final_dbs[@]}"
 step flat-timing make check-flat-timing
 step ir-tiles make check-ir-tiles
 step clock-window make check-clock-window
+step trunk-spacing make check-trunk-spacing
 step bist-gates make check-bist-gates
 step result-latency make check-result-latency
 
