@@ -91,3 +91,10 @@ In mode shift, on the same databases (each corner with its own ``OUT`` folder):
      - fails: setup WNS +923.6 ps, hold WNS -15.0 ps (TNS -1,597.3 ps), one boundary class with negative slack; hold inside a tile reads the same flat as alone
 
 Cause of the gap on ``bc_data[160]``. The flat setup figure of that path is 36.5 ps worse than sign-off's on the tile's view. The flat path (a ``report_checks`` through the tile pin, SS) reaches the pin with 119 ps of slew, after a stage register (``SDFHx1``, 378 ps of slew on its 24 fF output) and two long-wire buffers; inside the tile the first cell, a hold buffer, takes 97.5 ps from the driver before the pin to its output. The tile's Liberty views come from OpenSTA's ``write_timing_model``, and their setup and hold values are scalars, not tables by input slew: they hold the slew of the constraints' driving cell (``BUFx2``) at each data input, whatever slew the top brings. Written again by hand from the final tile at SS (scratch sessions, not committed), the setup value of ``bc_data[160]`` (falling) reads -166.4 ps with the driving cell, as in the committed view; without the driving cell it reads -176.5 ps at 0 ps of input slew and -142.8 ps at 119 ps. So about 24 ps of the gap is the view's input slew; the rest was not taken apart. Over all 768 ``bc_data`` inputs, the same scratch views put the setup values 20.7 ps (at most 26.0 ps) above the committed view's at 119 ps of input slew and 26.3 ps (at most 32.2 ps) above at 150 ps, and the hold values 8.5 ps (at most 27.0 ps) above at 0 ps of slew, so the committed view is optimistic for hold as well where the top drives a tile input faster than the driving cell does. The views are optimistic for setup at any tile input that the top drives slowly, and pessimistic for hold there. A view written from the slow end of the slews that the top brings (for setup) and the fast end (for hold) would need the tile's final stage and then the whole top again, and was not run; flat timing is the check that covers it meanwhile.
+
+Trunk spacing
+-------------
+
+The top's clock trunk nets carry a non-default rule of double spacing on the clock layers (``trunk_ndr``, from commit ``3db6d1c``). Sign-off's routing check holds every net to the LEF's spacing only, so ``make check-trunk-spacing`` (``scripts/trunk_spacing.py``, KLayout's DEF reader) measures the routed trunk on the final DEF: for each layer on which a net with the rule has wire, the smallest projected distance from its wires and vias to another net's wire, via or die pin or to a strap, against the rule's spacing from the DEF's NONDEFAULTRULES section. Pins and obstructions inside cells and macros are not read, since a trunk wire that ends on a buffer's or a tile's pin cannot keep the rule's spacing from that master's other pins. Corner-to-corner distances are not measured, and neither are layers on which the rule sets no spacing.
+
+On the two cases under tests/cases (``TILE_LEF=`` empty), the passing case reads 0.072 um on M4 and M5 against 0.048 um and passes; in the failing one a data wire on the next M4 track lies 0.024 um from the trunk, the LEF's spacing and half the rule's, and the check fails with ``1 place closer than the rule on M4``. On the final tile's DEF, which has no net with the rule, it fails as it must (4.5 s, 78 MB). With the tile tree's own rules (``RULE='CTS_NDR_*'``, 141 nets) it measured M3 to M6 within the rule and failed on M1 and M2 where the clock nets reach cell pins beside the rails, which shows the measurement on full-size routing; that rule is not the trunk's and is not a target.
