@@ -14,7 +14,7 @@ set lib $out/${design}_$corner.lib
 if {![info exists view_setup_slew]} {
     read_constraints sdc/${design}_func.sdc
     write_timing_model -library_name ${design}_$corner $lib
-    return
+    exit
 }
 
 # write_timing_model gives each data input scalar setup and hold values, taken at the slew that

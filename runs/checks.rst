@@ -98,3 +98,5 @@ Trunk spacing
 The top's clock trunk nets carry a non-default rule of double spacing on the clock layers (``trunk_ndr``, from commit ``3db6d1c``). Sign-off's routing check holds every net to the LEF's spacing only, so ``make check-trunk-spacing`` (``scripts/trunk_spacing.py``, KLayout's DEF reader) measures the routed trunk on the final DEF: for each layer on which a net with the rule has wire, the smallest projected distance from its wires and vias to another net's wire, via or die pin or to a strap, against the rule's spacing from the DEF's NONDEFAULTRULES section. Pins and obstructions inside cells and macros are not read, since a trunk wire that ends on a buffer's or a tile's pin cannot keep the rule's spacing from that master's other pins. Corner-to-corner distances are not measured, and neither are layers on which the rule sets no spacing.
 
 On the two cases under tests/cases (``TILE_LEF=`` empty), the passing case reads 0.072 um on M4 and M5 against 0.048 um and passes; in the failing one a data wire on the next M4 track lies 0.024 um from the trunk, the LEF's spacing and half the rule's, and the check fails with ``1 place closer than the rule on M4``. On the final tile's DEF, which has no net with the rule, it fails as it must (4.5 s, 78 MB). With the tile tree's own rules (``RULE='CTS_NDR_*'``, 141 nets) it measured M3 to M6 within the rule and failed on M1 and M2 where the clock nets reach cell pins beside the rails, which shows the measurement on full-size routing; that rule is not the trunk's and is not a target.
+
+On the final top of commit ``ea494bc`` (section Route on the new tile views in runs/array_route.rst) the check first stopped with ``no wire of net clktrunk_tap_net``: that trunk net carries the rule but only its driver, the tap buffer ``clktrunk_tap``, since the register tree's root buffer hangs on the trunk's centre net in the final database. A net with the rule and a single pin is now listed as not measured. The check then passes: 18 nets with the rule, worst 0.050 um on M4 and M5 against 0.048 um, 0.066 um on M6 and 0.074 um on M7 against 0.064 um, none closer (20 s). KLayout warns that the tile's macro is not found in the LEFs and makes a dummy of it; no shape inside a macro is read in any case.

@@ -109,6 +109,7 @@ def scan_def(path, pattern):
     units = None
     rules = None
     nets = {}
+    single = []
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -147,12 +148,17 @@ def scan_def(path, pattern):
                             rule = tokens[index + 2]
                             if fnmatch.fnmatchcase(rule, pattern):
                                 name = re.sub(r"\\(.)", r"\1", tokens[1])
-                                nets[name] = (rule, net_vias(tokens, name))
+                                first = tokens.index("+") if "+" in tokens else len(tokens)
+                                routed = {"ROUTED", "FIXED", "COVER"} & set(tokens[first:])
+                                if tokens[2:first].count("(") < 2 and not routed:
+                                    single.append(name)
+                                else:
+                                    nets[name] = (rule, net_vias(tokens, name))
                 if count != int(words[1]):
                     raise ParseError(f"{count} nets, {words[1]} declared")
     if units is None:
         raise ParseError("no UNITS DISTANCE MICRONS")
-    return units, rules, nets
+    return units, rules, nets, single
 
 
 # routing layers and their plain SPACING
@@ -254,12 +260,15 @@ def main():
             fail(f"{file} is missing")
 
     try:
-        units, rules, nets = scan_def(path, pattern)
+        units, rules, nets, single = scan_def(path, pattern)
         lef_layers = routing_layers(lefs[0])
     except (ParseError, ValueError, IndexError, OSError) as error:
         fail(f"cannot parse {path}: {error}")
+    # a net with one pin has nothing to route
+    for name in single:
+        print(f"not measured: net {name} has the rule but a single pin")
     if not nets:
-        fail(f"no net with the non-default rule {pattern} in {path}")
+        fail(f"no routed net with the non-default rule {pattern} in {path}")
     used = sorted({rule for rule, _ in nets.values()})
     print(f"{plural(len(nets), 'net')} with {pattern} in {path}")
 
