@@ -99,4 +99,23 @@ The top's clock trunk nets carry a non-default rule of double spacing on the clo
 
 On the two cases under tests/cases (``TILE_LEF=`` empty), the passing case reads 0.072 um on M4 and M5 against 0.048 um and passes; in the failing one a data wire on the next M4 track lies 0.024 um from the trunk, the LEF's spacing and half the rule's, and the check fails with ``1 place closer than the rule on M4``. On the final tile's DEF, which has no net with the rule, it fails as it must (4.5 s, 78 MB). With the tile tree's own rules (``RULE='CTS_NDR_*'``, 141 nets) it measured M3 to M6 within the rule and failed on M1 and M2 where the clock nets reach cell pins beside the rails, which shows the measurement on full-size routing; that rule is not the trunk's and is not a target.
 
-On the final top of commit ``ea494bc`` (section Route on the new tile views in runs/array_route.rst) the check first stopped with ``no wire of net clktrunk_tap_net``: that trunk net carries the rule but only its driver, the tap buffer ``clktrunk_tap``, since the register tree's root buffer hangs on the trunk's centre net in the final database. A net with the rule and a single pin is now listed as not measured. The check then passes: 18 nets with the rule, worst 0.050 um on M4 and M5 against 0.048 um, 0.066 um on M6 and 0.074 um on M7 against 0.064 um, none closer (20 s). KLayout warns that the tile's macro is not found in the LEFs and makes a dummy of it; no shape inside a macro is read in any case.
+On the final top of commit ``c9d524f`` (section Route on the new tile views in runs/array_route.rst) the check first stopped with ``no wire of net clktrunk_tap_net``: that trunk net carries the rule but only its driver, the tap buffer ``clktrunk_tap``, since the register tree's root buffer hangs on the trunk's centre net in the final database. A net with the rule and a single pin is now listed as not measured. The check then passes: 18 nets with the rule, worst 0.050 um on M4 and M5 against 0.048 um, 0.066 um on M6 and 0.074 um on M7 against 0.064 um, none closer (20 s). KLayout warns that the tile's macro is not found in the LEFs and makes a dummy of it; no shape inside a macro is read in any case.
+
+On the final top of commit c9d524f
+----------------------------------
+
+``scripts/flat_timing.tcl`` in mode func, each corner with its own ``OUT`` folder, on the final top of ``c9d524f`` (routed without the route stage's slew repair, swap-only ECO; runs/array_route.rst, section Route on the new tile views) and the tile's final database (11,297 nets joined across tile pins; 4,847 drivers without load have no parasitics, none with loads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - result
+   * - SS
+     - fails: setup WNS -23.8 ps (TNS -192.6 ps), hold WNS -4.7 ps (TNS -6.4 ps). One boundary class misses, setup top to tile: ``g_bcast_stage[0].u_bcast_stage.bc_data[285]`` into tile 3's ``beat_data[285]``. Setup port to tile +75.2, tile to tile +266.1, tile to top +100.6, tile to port +72.8 ps; hold port to tile +45.2, top to tile +159.9, tile to tile +165.8, tile to top +38.0, tile to port +187.1 ps. Hold inside a tile reads the same flat as alone (26.2 ps)
+   * - FF
+     - fails: setup WNS +175.7 ps, hold WNS -9.0 ps (TNS -102.9 ps), inside the top; every boundary class passes (hold port to tile +2.9, tile to tile +69.3, tile to top +35.6, tile to port +86.2 ps). Hold inside a tile reads up to 2.6 ps worse flat than alone
+
+Sign-off, timing the tile by its view, reads setup -42.7 ps on that top; the flat figure is 18.9 ps better. The view takes each data input's setup value at 150 ps of input slew, and sign-off's worst path reaches tile 0's ``bc_data[661]`` at 21.6 ps (final stage report), so the view is pessimistic there; the two figures come from different paths, and the gap was not taken apart path by path. Mode shift was not run on this top.
+
+``make check-bist-gates`` on the final netlist of the same top passes: good SRAMs give STATUS 0x60 after 2,658 cycles, and SRAM 5 word 90 bit 77 stuck at 1 gives STATUS 0x20 and BIST_RESULT 0x055a0020.

@@ -256,6 +256,16 @@ One row per run that decided something. Timing is at SS with the specification's
      - not run
      - 109,670 um2 with macros placed (39%), 110,389 after the tree
      - array_route.rst
+   * - array on the two-slew views, routed without slew repair, swap-only ECO (``c9d524f``)
+     - top
+     - final; SIGNOFF FAIL, 25 passed
+     - -15.49 on global-route parasitics; -172.97 on the extraction, -42.7 after 2,190 swaps (sign-off)
+     - -0.157 (sign-off)
+     - -4.7 at SS, -7.0 at TT, -9.0 at FF (sign-off)
+     - 0
+     - 0 after 9 iterations (32,504 after the first)
+     - 110,390 um2 (39%); 2,610 slew misses at SS
+     - array_route.rst
 
 RTL freeze
 ----------

@@ -6,11 +6,11 @@
 
 The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and clean rebuilds on new build machines at commits `1a03130` and `3c442b9` gave the same verdict and the same figures. Since commit `3c442b9` the tile's Liberty views hold their setup values at 150 ps of input slew and their hold values at 0 ps, with 150 ps as each data input's `max_transition`; against the former views, which took both at the driving cell's slew, the setup values rose by 24.9 ps on average at SS and the hold values by 10.0 ps (runs/tile_route.rst, section Views at two input slews). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`). At commit `3db6d1c` the top's clock trunk to the tiles took a rule of double spacing, after the extraction of the build before it (`577843c`) had read the trunk's long wires at about twice their estimated delay and clocked the tiles 124.3 ps after the top's registers. Built with `make array THREADS=11` from its tree stage on, routed to 0 violations and taken through its threshold-swap ECO to its final database, the top of `3db6d1c` has its register means 28.0 ps apart at SS and 21.0 ps at FF on its extraction, and `signoff run signoff/gpm_array.toml` gives SIGNOFF FAIL with 24 checks passed: setup -4.9 ps at one endpoint and hold -15.0 ps at FF, with every port path passing, 703 slew misses at SS and 83.2 ps of clock slew at TT; drc and levels failed only on pending rows that the run showed stale (now removed), and the channel fault could not be shown while the channel check fails on the clean top (runs/array_route.rst, section Trunk on a spacing rule; runs/signoff.csv). The build folder, with the top's routed databases, was lost with a change of build machine; the top was built again on the new tile views through placement and its tree stage (commit `3c442b9` and after, runs/array_route.rst, section Second patch try), and the routed figures above and below remain those of `3db6d1c`, on the former tile views. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes commit `3db6d1c` and the records that follow it.
+**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and clean rebuilds on new build machines at commits `1a03130` and `3c442b9` gave the same verdict and the same figures. Since commit `3c442b9` the tile's Liberty views hold their setup values at 150 ps of input slew and their hold values at 0 ps, with 150 ps as each data input's `max_transition`; against the former views, which took both at the driving cell's slew, the setup values rose by 24.9 ps on average at SS and the hold values by 10.0 ps (runs/tile_route.rst, section Views at two input slews). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`), and its clock trunk to the tiles has a rule of double spacing (commit `3db6d1c`). The top was built again on the tile's two-slew views: placed and taken through its tree at `a151c6f`, routed at `ea494bc` and taken to its final stage at `c9d524f` (`make array THREADS=11`). Its route stage ran without slew repair, since that repair stopped the stage with a fault of the global router (GRT-0183), and its ECO ran threshold swaps only, since the patch round that repairs slew and adds hold buffers (a whole detailed route, about two hours) could not end within the session. On that top `signoff run signoff/gpm_array.toml` gives SIGNOFF FAIL with 25 checks passed (failed: levels; open: slack, clocks, electrical, faults): setup -42.7 ps at 9 endpoints (a broadcast stage register that drives 33.3 fF at 526 ps of slew), hold -9.0 ps at FF, 2,610 slew misses at SS (runs/array_route.rst, section Route on the new tile views; runs/signoff.csv). The best routed top so far remains that of `3db6d1c` on the former views: setup -4.9 ps at one endpoint, hold -15.0 ps at FF, 703 slew misses at SS. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes commit `c9d524f` and the records that follow it.
 
 ![final gpm_array, cells coloured by unit](runs/gpm_array_final.png)
 
-The final top of `3db6d1c` (1,105.2 x 257.3 um, `make runs/gpm_array_final.png`, legend in `runs/gpm_array_final.legend`): the eight tiles along the north edge, the twelve SRAMs in pairs below the band with the launch registers (red) between them, the broadcast stages (green) under tiles 1 and 2 and under tiles 5 and 6, and the result selection (cyan) around the SRAMs. Fill cells count as unnamed logic, so the free area is blue.
+The final top of `c9d524f` (1,105.2 x 257.3 um, `make runs/gpm_array_final.png`, legend in `runs/gpm_array_final.legend`): the eight tiles along the north edge, the twelve SRAMs in pairs below the band with the launch registers (red) between them, the broadcast stages (green) under tiles 1 and 2 and under tiles 5 and 6, and the result selection (cyan) around the SRAMs. Fill cells count as unnamed logic, so the free area is blue.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,17 +19,17 @@ The final top of `3db6d1c` (1,105.2 x 257.3 um, `make runs/gpm_array_final.png`,
 | result after the last refine read (interface) | at most 32 cycles | 21 cycles over 528 results | `make check-result-latency` |
 | coverage, lines and branches | at least 90% each | tile 100% and 100%; top passes in CI | `signoff run signoff/NAME.toml --only coverage` (in `make ci`) |
 | mutants caught | 26 of 30, 14 of 20 in control | pass at both levels; tile: 95.0% in control by its own bench alone | `signoff run` of each level, `make ci` |
-| setup, 5% OCV, SS | slack at least 0 | tile +6.0 ps (29,454 endpoints timed); top (`3db6d1c`): -4.9 ps at 1 of 28,345 endpoints after 164 threshold swaps (-122.12 ps on its extraction before them), every port path passing | `signoff run` of each level; ECO stage of `make array`; runs/array_route.rst |
-| hold, 5% OCV | slack at least 0 | tile +2.55 ps; top (`3db6d1c`): -8.1 ps at SS (3 endpoints), -11.3 ps at TT (1) and -15.0 ps at FF (46), a scan input in `u_err_buffer`; 4,424 hold buffers at FF after its tree | same |
+| setup, 5% OCV, SS | slack at least 0 | tile +6.0 ps (29,454 endpoints timed); top (`c9d524f`): -42.7 ps at 9 of 28,345 endpoints after 2,190 threshold swaps (-172.97 ps on its extraction before them), no slew repair after placement of the route; best so far `3db6d1c`, -4.9 ps at 1 endpoint | `signoff run` of each level; ECO stage of `make array`; runs/array_route.rst |
+| hold, 5% OCV | slack at least 0 | tile +2.55 ps; top (`c9d524f`): -4.7 ps at SS (3 endpoints), -7.0 ps at TT (2) and -9.0 ps at FF (337; -10.0 ps at 461 in mode shift); 4,070 hold buffers at FF after its tree, none after the route | same |
 | DRC and routing rules | 0 | tile passes; top (`3db6d1c`): 0 violations in the detailed router after 10 iterations; sign-off's drc deck and routing pass (drc on 578 of 2,886 windows, as the command draws them) | same |
-| slew | at most 0.32 ns | tile passes; top (`3db6d1c`): 703 pins over at SS (worst 0.4421 ns), 175 at TT, 181 at FF | same |
-| clock slew, port skew | 60 ps, 5% of the period | tile passes; top (`3db6d1c`): clock slew 83.2 ps at TT at 20 of 8,101 pins (`u_best_select`); the other clock items pass | same |
+| slew | at most 0.32 ns | tile passes; top (`c9d524f`): 2,610 pins over at SS (worst 0.9052 ns), 669 at TT, 444 at FF over the tile inputs' 0.15 ns; best so far `3db6d1c`, 703 at SS | same |
+| clock slew, port skew | 60 ps, 5% of the period | tile passes; top (`c9d524f`): clock slew 86.6 ps at TT at 20 of 8,101 pins (`u_best_select`), port skew 50.0 ps at SS at 58 of 426 port registers (at most 47.15 ps) | same |
 | power and IR | limits of the specification | tile passes (14.54 mW); top (`3db6d1c`): power, ir and grid pass in sign-off; IR drop of each tile instance at 1.25 times the peak: worst 1.888% of the supply (at most 3.00%) on the final top of `577843c` | same, and `make check-ir-tiles` |
-| clock arrival window | 30 ps | top (`3db6d1c`) on its final database: register means 28.0 ps apart at SS and 21.0 ps at FF (167.7 and 120.8 ps on `577843c`); fails on the SRAMs, 10 of whose clock pins lie after the top's registers at SS (6 at FF) | `make check-clock-window` |
+| clock arrival window | 30 ps | top (`c9d524f`) on its final database: tiles +2.7 ps from the top's registers at SS and +28.8 ps at FF, but the `reg_clk` registers -55.7 ps at SS, so the means lie 70.4 ps apart at SS and 42.5 ps at FF; 4 SRAM clock pins lie after the top's registers at SS (2 at FF) | `make check-clock-window` |
 | SLVT share of instances | at most 35% | tile 0.7% (304 of 44,023) | `make check-slvt-tile` |
 | channel widths | at most 12 um | 11.124 um between tiles, 12.096 um from each die edge to the end tile | `make check-channels` |
 | scan | four equal chains a tile, every chain shifts | tile: 1,763 to 1,764 flip-flops, every chain shifts on the final tile; top: last checked on the routed top before the stage | `make check-scan-tile`, `make check-scan-array` |
-| BIST on the final netlist | passes, detects a corrupted word | passes on the final top of `577843c` (after the clock gate's SLVT model was added) | `make check-bist-gates` |
+| BIST on the final netlist | passes, detects a corrupted word | passes on the final top of `c9d524f` (STATUS 0x60 on good SRAMs, 0x20 and BIST_RESULT 0x055a0020 for SRAM 5 word 90 bit 77 stuck at 1) | `make check-bist-gates` |
 | tile size | 48,000 cells | 36,025 after synthesis, 44,023 on the final database | `make tile-synth`, `make check-slvt-tile` |
 | top size | 28,000 cells | 32,958 after synthesis with the broadcast stage (30,017 before it) | `make array-synth` |
 
@@ -38,19 +38,22 @@ The final top of `3db6d1c` (1,105.2 x 257.3 um, `make runs/gpm_array_final.png`,
 RTL freeze was declared at commit `4e583cf`. The one RTL change since is the broadcast stage (`bcast_stage`, commit `e28a353`), made for the top's global-route report above, as the plan provides. RTL freeze now stands at commit `e28a353`: later RTL changes need a reason from a report, a review or a failing test.
 
 Closed in this landing:
-- the tile's views at the slews that the top can bring: setup values at 150 ps of input slew, hold values at 0 ps, merged from two models written in each corner's own session, and a `max_transition` of 150 ps on each data input (`flow/views.tcl`, commit `3c442b9`); the tile rebuilt from a clean build folder with them gives SIGNOFF PASS with the same figures (runs/tile_route.rst)
-- the cause of most of the top's slew misses at scan inputs: the placement stage's repair runs on the nets that scan stitching has just made without their wire (5 misses found, 313 on placement parasitics on the placed top of `3c442b9`); the top's tree stage now repairs them first (`flow/gpm_array/clock.tcl`; 298 buffers on 195 nets left none in a scratch session) (runs/array_route.rst)
+- the top on the tile's two-slew views routed to 0 violations (9 iterations of the detailed router, 9,624 s for the route stage) and taken to its final database, GDS and views, with its sign-off run to a verdict (runs/array_route.rst, section Route on the new tile views)
+- the trunk's double spacing is measured: `make check-trunk-spacing` reads the final DEF and passes on the top of `c9d524f` (18 trunk nets, at least 0.050 um against the rule's 0.048 um on M4 and M5), and fails on the close case under tests/cases (runs/checks.rst, section Trunk spacing)
+- the result latency check finds the last refine read at the SRAMs' pins and the tiles' ports instead of inside the search controller, with the same figure (21 cycles over 528 results)
+- the top's final stage ran into an early `return` in `flow/views.tcl`, which OpenROAD does not allow at a script's top level; it now ends with `exit`
 
-Earlier landings closed the trunk's clock offset (a double-spacing rule, commit `3db6d1c`), ran the top's sign-off to its verdict on `3db6d1c`, and passed the BIST gate check and the tile IR check on the final top of `577843c`.
+Earlier landings closed the tile's views at two input slews (commit `3c442b9`), the slew repair of stitched scan nets before the top's tree (`a151c6f`), the trunk's clock offset (a double-spacing rule, `3db6d1c`), and passed the BIST gate check and the tile IR check on the final top of `577843c`.
 
 Open, each in signoff/pending with its figure:
-- the top on the new tile views is built through its tree stage only; its route (about 3 h), ECO with the patch round (a whole detailed route, about 2 h more), final stage and sign-off are still to run. The last routed top (`3db6d1c`, former views) had setup -4.9 ps at one endpoint, hold -15.0 ps at FF at 46 endpoints, 703 slew misses at SS and clock slew 83.2 ps at TT on 20 `u_best_select` clock pins; the patch round that answers the last three (clock leaves split, hold buffers, slew repair with margins) was cut off by the change of build machine in its detailed route, unread
-- the clock arrival window on the SRAMs: 10 SRAM clock pins at SS lie up to 31.7 ps after the top's registers, where the balance set them 20 ps ahead on the estimate
-- flat timing across the hierarchy: on the top of `3db6d1c` in mode func it fails with setup -41.4 ps at SS on the path that sign-off reads at -4.9 ps on the tile's view, and hold -15.0 ps at FF (runs/checks.rst); placed timing of the top (-44.1 ps on the new tile views, commit `3c442b9`, the core reset's buffer tree), and the end channels (12.096 um against 12 um)
+- the tile's sign-off on its GDS as written again by the final stage (new time stamp), which the top's levels check asks for
+- the top's timing and slew: its route stage's slew repair stopped with GRT-0183 and was left out, and the ECO's patch round (slew repair with the held ports released, hold buffers, clock leaves split; a whole detailed route of about two hours) has not run on this top. It reads setup -42.7 ps, hold -9.0 ps at FF and 2,610 slew misses at SS
+- the clock arrival window: the `reg_clk` registers lie 55.7 ps before the top's `clk` registers at SS, and 4 SRAM clock pins after them
+- flat timing across the hierarchy: mode func on the top of `c9d524f` reads setup -23.8 ps and hold -4.7 ps at SS, and hold -9.0 ps at FF (sign-off reads setup -42.7 ps on the tile's view); mode shift was not run on it (runs/checks.rst); placed timing of the top (-44.1 ps, the core reset's buffer tree) and the end channels (12.096 um against 12 um)
 - the planted channel fault, which cannot be shown while the channel check fails on the clean top (a pending row)
 - `make signoff` has not run to a verdict: a whole run takes longer than a session here
 
-Weaknesses known and not yet addressed: synthesis merges the two stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (sign-off of the top of `3db6d1c` lists no miss on it; flat timing of the top of `577843c` read -10.3 ps of hold at FF from `g_bcast_stage[1]`'s `bc_valid` into tile 3); the result latency check finds the last refine read at the SRAMs' pins and assumes that the refine pass reads every coarse word again in order; the trunk's double spacing is not checked by sign-off's routing check, which holds such nets to the LEF's spacing, and no project check measures it; the balance sets the SRAMs' clock lead and the top's aim against the tiles on the placement estimate, corrected by figures of one earlier extraction (`tile_lead_ps`), not on parasitics of the routed top. The tile's Liberty views (OpenSTA's `write_timing_model`) still hold scalar setup and hold values at each data input: setup at 150 ps of input slew, hold at 0 ps. They are pessimistic wherever the top's slew lies between, and they rest on the top keeping each tile input within 150 ps, which the views' `max_transition` hands to the top's repair and to sign-off's electrical check. The views' clock insertion is also a scalar, taken with the clock pin undriven.
+Weaknesses known and not yet addressed: synthesis merges the two stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (sign-off of the top of `3db6d1c` lists no miss on it; flat timing of the top of `577843c` read -10.3 ps of hold at FF from `g_bcast_stage[1]`'s `bc_valid` into tile 3); the result latency check finds the last refine read at the SRAMs' pins and assumes that the refine pass reads every coarse word again in order; the trunk spacing check reads no shape inside a cell or macro and no corner-to-corner distance; the trunk's tap buffer `clktrunk_tap` drives nothing in the final top, since the register tree's root buffer hangs on the trunk's centre net, and the cause was not traced; the balance sets the SRAMs' clock lead and the top's aim against the tiles on the placement estimate, corrected by figures of one earlier extraction (`tile_lead_ps`), not on parasitics of the routed top. The tile's Liberty views (OpenSTA's `write_timing_model`) still hold scalar setup and hold values at each data input: setup at 150 ps of input slew, hold at 0 ps. They are pessimistic wherever the top's slew lies between, and they rest on the top keeping each tile input within 150 ps, which the views' `max_transition` hands to the top's repair and to sign-off's electrical check. The views' clock insertion is also a scalar, taken with the clock pin undriven.
 
 ## Use
 
@@ -62,7 +65,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the function sign-off of both levels with coverage and mutants, the top's result latency, the tile's flow through placement with its checks, the early sign-off of the placed tile and of the top's synthesized netlist, and the floorplan and scan targets, and closes with a line `N passed, N failed`.
 
-Stages are built by make, one database a stage under `build/LEVEL/STAGE/`: `make tile-synth`, `tile-floorplan`, `tile-scan`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-final`, and the same for `array-`. `make signoff` builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks. A stage runs again when the content of its inputs changes. `make checks-tile` and `make checks-array` run the project's own checks (four-state reset simulation, floorplan and scan targets, SLVT share, channel widths, scan shift), and `make pictures` draws the placed layouts and `make runs/gpm_tile_final.png` the final tile.
+Stages are built by make, one database a stage under `build/LEVEL/STAGE/`: `make tile-synth`, `tile-floorplan`, `tile-scan`, `tile-place`, `tile-cts`, `tile-route`, `tile-eco`, `tile-final`, and the same for `array-`. `make signoff` builds both levels from a clean checkout to GDS, runs `signoff run` on each and then the project's own checks. A stage runs again when the content of its inputs changes. `make checks-tile` and `make checks-array` run the project's own checks (four-state reset simulation, floorplan and scan targets, SLVT share, channel widths, scan shift), and `make checks-hierarchy` those across both levels (flat timing, IR of each tile instance, clock arrival window, trunk spacing, BIST on the gate netlist), and `make pictures` draws the placed layouts and `make runs/gpm_tile_final.png` the final tile.
 
 | folder | contents |
 |---|---|
