@@ -122,6 +122,195 @@ proc split_clock_leaves {limit} {
     utl::report "clock leaves split: $index"
 }
 
+# Register clock arrivals at the session's corner, in ps: {clock {pin time}}, the macros left out
+# (as the SDC's at_mean_arrival counts them); each pin midway between its early and late arrival.
+proc register_arrivals {} {
+    set result {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            dict set result $clock [[sta::sta_to_db_pin $pin] getName] [expr {[lindex [dict values $corners] 0] * 1e12}]
+        }
+    }
+    return $result
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc is_register_master {master} {
+    return [regexp {^(SDF|DFF)} [$master getName]]
+}
+
+# the worst setup slack, in ps, at the outputs of the named registers
+proc output_slack {pins} {
+    global block
+    set worst 1e9
+    foreach name $pins {
+        set inst [[$block findITerm $name] getInst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set slack [get_property [get_pins [$iterm getName]] slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+
+# A delay cell between net and the given input pins, which it then drives; placed at x y.
+proc delay_in_front {net iterms x y label} {
+    global block patch_hold_cell extra_touched
+    set name clkshift${label}
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $patch_hold_cell] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $out
+    # a tree buffer may be dont_touch, which bars a new connection of its input
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        if {$held} { $inst setDoNotTouch 0 }
+        $iterm disconnect
+        $iterm connect $out
+        if {$held} { $inst setDoNotTouch 1 }
+    }
+    dict set extra_touched [$net getName] 1
+    dict set extra_touched ${name}_net 1
+    return $cell
+}
+
+# reg_clk: delay cells at the root of its tree (the net below its port, or below the clock mux
+# that the port feeds) until the mean of its registers lies within patch_register_offset of the
+# clk registers' mean, while its registers' outputs keep patch_shift_margin of setup slack.
+proc shift_register_clock {} {
+    global block patch_register_offset patch_shift_margin patch_round
+    set arrivals [register_arrivals]
+    foreach clock {clk reg_clk} {
+        if {![dict exists $arrivals $clock]} { fail "shift: no register of $clock is clocked" }
+    }
+    set pins [dict keys [dict get $arrivals reg_clk]]
+    # climb from one register through the tree's buffers to the root net
+    set net [[$block findITerm [lindex $pins 0]] getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set below [registers_below $net]
+    if {[llength $below] != [llength $pins]} {
+        utl::warn FLW 5 "shift reg_clk: the root net [$net getName] reaches [llength $below] registers through buffers, not the clock's [llength $pins]; not moved"
+        return
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend sinks $iterm } }
+    set box [[[lindex $sinks 0] getInst] getBBox]
+    set step 0
+    while 1 {
+        set clk_mean [mean [dict values [dict get $arrivals clk]]]
+        set reg_mean [mean [dict values [dict get $arrivals reg_clk]]]
+        set offset [expr {$reg_mean - $clk_mean}]
+        set slack [output_slack $pins]
+        utl::report [format "shift reg_clk: registers %.1f ps from the clk registers' mean (%.1f ps), outputs' setup slack %.1f ps, %d delay cells"             $offset $clk_mean $slack $step]
+        if {$offset >= -$patch_register_offset || $step >= 6} break
+        # the next cell must not take the outputs below the margin; a cell moves them about 15 ps
+        if {$slack < 15 + $patch_shift_margin} {
+            utl::warn FLW 2 [format "shift reg_clk: outputs' setup slack %.1f ps leaves no room for another delay cell" $slack]
+            break
+        }
+        set cell [delay_in_front $net $sinks [$box xMin] [$box yMin] ${patch_round}_reg_$step]
+        set sinks [list [$cell findITerm A]]
+        incr step
+        set arrivals [register_arrivals]
+    }
+}
+
+# Port registers of clk (the ends of paths from input ports and the starts of paths to output
+# ports, with the constraints' case analysis) that lie more than patch_port_early before the clk
+# registers' mean: each leaf buffer that clocks one gets a delay cell at its input, where every
+# register of the leaf stays within patch_port_early after the mean and keeps patch_shift_margin
+# of setup slack at its outputs, in up to three rounds.
+proc shift_early_port_leaves {} {
+    global block patch_port_early patch_shift_margin patch_round
+    set ports {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
+        if {[catch {set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]}]} continue
+        if {[is_register_master [$inst getMaster]]} { dict set ports [$inst getName] 1 }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+        if {[catch {set inst [[sta::sta_to_db_pin [get_property $path startpoint]] getInst]}]} continue
+        if {[is_register_master [$inst getMaster]]} { dict set ports [$inst getName] 1 }
+    }
+    utl::report "shift ports: [dict size $ports] port registers"
+    for {set round 1} {$round <= 3} {incr round} {
+        set arrivals [dict get [register_arrivals] clk]
+        set clk_mean [mean [dict values $arrivals]]
+        set leaves {}
+        set early 0
+        dict for {pin time} $arrivals {
+            set iterm [$block findITerm $pin]
+            if {![dict exists $ports [[$iterm getInst] getName]]} continue
+            if {$time >= $clk_mean - $patch_port_early} continue
+            incr early
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                utl::warn FLW 3 [format "shift ports: %s %.1f ps before the mean, not behind a buffer" $pin [expr {$clk_mean - $time}]]
+                continue
+            }
+            dict set leaves [[$driver getInst] getName] 1
+        }
+        utl::report [format "shift ports round %d: %d port registers more than %.1f ps before the mean (%.1f ps), on %d leaves"             $round $early $patch_port_early $clk_mean [dict size $leaves]]
+        if {![dict size $leaves]} return
+        set moved 0
+        foreach name [dict keys $leaves] {
+            set buffer [$block findInst $name]
+            set pins {}
+            set latest -1e9
+            foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {![dict exists $arrivals [$iterm getName]]} continue
+                lappend pins [$iterm getName]
+                set latest [expr {max($latest, [dict get $arrivals [$iterm getName]])}]
+            }
+            set slack [output_slack $pins]
+            if {$latest + 15 > $clk_mean + $patch_port_early || $slack < 15 + $patch_shift_margin} {
+                utl::warn FLW 4 [format "shift ports: leaf %s not moved (latest register %.1f ps after the mean, outputs' setup slack %.1f ps)"                     $name [expr {$latest - $clk_mean}] $slack]
+                continue
+            }
+            lassign [$buffer getLocation] x y
+            delay_in_front [[$buffer findITerm A] getNet] [list [$buffer findITerm A]] $x $y ${patch_round}_port${round}_[incr moved]
+        }
+        if {!$moved} return
+    }
+}
+
+# register clock pins below a net, through the tree's buffers and clock gates
+proc registers_below {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_register_master [$inst getMaster]]} {
+                    lappend pins [$iterm getName]
+                } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                    lappend next [[$inst findITerm Y] getNet]
+                } elseif {[regexp {^ICG} [[$inst getMaster] getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]
+                        && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+                    lappend next [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
 # Hold: a delay cell in front of each pin below the margin, a round at a time (as flow/eco.tcl's
 # repair mode); the new nets count without wire, which errs towards more cells.
 proc mend_hold {margin cell} {
@@ -147,7 +336,11 @@ proc mend_hold {margin cell} {
 }
 
 switch $phase {
-    clock { split_clock_leaves $patch_clock_slew }
+    clock {
+        shift_register_clock
+        shift_early_port_leaves
+        split_clock_leaves $patch_clock_slew
+    }
     hold - hold_slow { mend_hold $patch_hold_margin $patch_hold_cell }
     electrical {
         proc electrical_violations {} {

@@ -100,3 +100,15 @@ set patch_clock_slew 60.0
 set patch_hold_margin 5
 set patch_hold_cell BUFx2_ASAP7_75t_R
 set patch_slew_margin 20
+# The clock phase also moves two groups of registers later, by delay cells at SS on the round's
+# extraction, before it splits leaves. The route of commit c9d524f put the 44 reg_clk registers
+# 55.7 ps before the clk registers' mean at SS (make check-clock-window; at most 30 ps between
+# any two groups, the tiles' means reaching 14.7 ps past the clk registers there), so a chain of
+# delay cells at the root of reg_clk's tree brings that offset within patch_register_offset. Its
+# u_err_ingest head_data registers stood 50.0 ps before the mean at SS in sign-off's port skew
+# (at most 47.15 ps, 5% of the period), so a leaf whose port registers lie more than
+# patch_port_early before the mean gets a delay cell in front of its buffer. Neither moves a
+# register whose outputs have less setup slack than the move plus patch_shift_margin.
+set patch_register_offset 14.0
+set patch_port_early 43.0
+set patch_shift_margin 10.0
