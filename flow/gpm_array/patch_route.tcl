@@ -59,8 +59,13 @@ if {[llength $touched]} {
         set iterms [$net getITerms]
         if {![llength $iterms]} continue
         set iterm [lindex $iterms 0]
+        # a tree buffer may be dont_touch, which bars the new connection
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        if {$held} { $inst setDoNotTouch 0 }
         $iterm disconnect
         $iterm connect $net
+        if {$held} { $inst setDoNotTouch 1 }
     }
     global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
     set nets {}
