@@ -1,14 +1,15 @@
 source flow/lib/common.tcl
 set out [stage_dir eco]
 
-# The route of a patch round (flow/gpm_array/patch.tcl). The global route is incremental: the
-# nets that the round's phases touched are routed again, and every other net keeps the guides of
-# the route stage. The global router marks a net for its incremental route when a pin is
-# connected to it inside the incremental window, so each touched net has one pin connected anew
-# there. Then every wire goes and the detailed router routes the whole top on those guides.
-# A first version kept the untouched nets' wires (runs/array_route.rst, section Patch round):
-# the detailed router walked the whole die in each iteration all the same (27 minutes for the
-# first), and stopped in its third on a pin without access point (DRT-1231, the D input of an
+# The route of a patch round (flow/gpm_array/patch.tcl): a whole global route, then every wire
+# goes and the detailed router routes the whole top on the new guides.
+# The first version routed globally in incremental mode, marking each touched net by connecting
+# one of its pins anew: in a session that had not routed globally before, the global router made
+# no guide at all, and the detailed router left the 3,486 nets of the round's new cells without
+# wire while it reported 0 violations (sign-off's parasitics check found them; runs/array_route.rst,
+# section Patch round on the route of ea494bc). A version before that kept the untouched nets'
+# wires: the detailed router walked the whole die in each iteration all the same (27 minutes for
+# the first), and stopped in its third on a pin without access point (DRT-1231, the D input of an
 # err_buffer read register beside an SRAM, on a net that no phase had touched), as on the tile
 # before (flow/eco_route.tcl).
 read_libraries SS $place_vts
@@ -54,20 +55,10 @@ proc destroy_wires {nets} {
 }
 
 if {[llength $touched]} {
-    global_route -start_incremental
-    foreach net $touched {
-        set iterms [$net getITerms]
-        if {![llength $iterms]} continue
-        set iterm [lindex $iterms 0]
-        # a tree buffer may be dont_touch, which bars the new connection
-        set inst [$iterm getInst]
-        set held [$inst isDoNotTouch]
-        if {$held} { $inst setDoNotTouch 0 }
-        $iterm disconnect
-        $iterm connect $net
-        if {$held} { $inst setDoNotTouch 1 }
-    }
-    global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
+    set ::clock_tree_built 1
+    read_constraints sdc/${design}_func.sdc
+    global_route -guide_file $out/patch_route.guide -congestion_iterations 30 \
+        -congestion_report_file $out/patch_congestion.rpt {*}$route_global_options
     set nets {}
     foreach net [$block getNets] {
         if {![$net isSpecial]} { lappend nets $net }
@@ -75,9 +66,19 @@ if {[llength $touched]} {
     destroy_wires $nets
     detailed_route -output_drc $out/patch_drc.rpt -droute_end_iter 64 -verbose 1
     utl::report "patch route: [drc_count $out/patch_drc.rpt] violations after the detailed router"
+    # every net with two or more pins has wire; the database is written first, for a look
+    set open 0
+    foreach net $nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            if {$open < 10} { utl::warn FLW 6 "patch route: net [$net getName] has no wire" }
+            incr open
+        }
+    }
 }
 filler_placement $fill_cells
 connect_supplies
 check_placement -verbose
 check_supplies
 write_db $out/patch_route.odb
+if {[info exists open] && $open} { fail "patch route: $open nets with two or more pins have no wire" }
