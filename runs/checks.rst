@@ -119,3 +119,10 @@ On the final top of commit c9d524f
 Sign-off, timing the tile by its view, reads setup -42.7 ps on that top; the flat figure is 18.9 ps better. The view takes each data input's setup value at 150 ps of input slew, and sign-off's worst path reaches tile 0's ``bc_data[661]`` at 21.6 ps (final stage report), so the view is pessimistic there; the two figures come from different paths, and the gap was not taken apart path by path. Mode shift was not run on this top.
 
 ``make check-bist-gates`` on the final netlist of the same top passes: good SRAMs give STATUS 0x60 after 2,658 cycles, and SRAM 5 word 90 bit 77 stuck at 1 gives STATUS 0x20 and BIST_RESULT 0x055a0020.
+
+On the patch round's first final top
+------------------------------------
+
+The final database of the patch round's first complete route (runs/array_route.rst, section Patch round on the route of ea494bc) has 3,486 nets without wire, those of the round's new cells, so no timing, clock or IR check was run on it. Two checks that read no parasitics were: ``make check-slvt-array ARRAY_CHECK_DB=build/gpm_array/final/final.odb`` passes with 5.1% (3,278 SLVT of 64,582 standard cells; 3.8% on the top of ``c9d524f`` before the round), and ``make check-trunk-spacing`` passes on the trunk as the round's detailed route made it again, with the same worst figures as on the top of ``c9d524f`` (18 nets, 0.050 um against 0.048 um on M4 and M5, 0.066 and 0.074 um against 0.064 um on M6 and M7).
+
+The patch route's own check, that every net of two or more pins has wire after the detailed route (``flow/gpm_array/patch_route.tcl``, commit ``a0ac229``), reads 3,486 nets without wire on that database, ``clkshift1_reg_0_net`` first.
