@@ -1,8 +1,8 @@
 source flow/lib/common.tcl
 set out [stage_dir eco]
 
-# The route of a patch round (flow/gpm_array/patch.tcl): a whole global route, then every wire
-# goes and the detailed router routes the whole top on the new guides.
+# The route of a patch round (flow/gpm_array/patch.tcl): every wire goes, then a whole global
+# route and a whole detailed route on its guides.
 # The first version routed globally in incremental mode, marking each touched net by connecting
 # one of its pins anew: in a session that had not routed globally before, the global router made
 # no guide at all, and the detailed router left the 3,486 nets of the round's new cells without
@@ -57,13 +57,17 @@ proc destroy_wires {nets} {
 if {[llength $touched]} {
     set ::clock_tree_built 1
     read_constraints sdc/${design}_func.sdc
-    global_route -guide_file $out/patch_route.guide -congestion_iterations 30 \
-        -congestion_report_file $out/patch_congestion.rpt {*}$route_global_options
+    # The global router routes only nets without wire, so every wire goes first. With the route
+    # stage's wires kept, it routed the 3,486 new nets alone (GRT-0014) in the room that the old
+    # wires left, and ended with 5,343 of overflow at the kit's adjustment of 25% (in trials,
+    # 5,010 at 18% and 5,030 at 12%).
     set nets {}
     foreach net [$block getNets] {
         if {![$net isSpecial]} { lappend nets $net }
     }
     destroy_wires $nets
+    global_route -guide_file $out/patch_route.guide -congestion_iterations 30 \
+        -congestion_report_file $out/patch_congestion.rpt {*}$route_global_options
     detailed_route -output_drc $out/patch_drc.rpt -droute_end_iter 64 -verbose 1
     utl::report "patch route: [drc_count $out/patch_drc.rpt] violations after the detailed router"
     # every net with two or more pins has wire; the database is written first, for a look
