@@ -268,11 +268,11 @@ One row per run that decided something. Timing is at SS with the specification's
      - array_route.rst
    * - array patch round on the route of ``ea494bc`` (``5b07512`` to ``a0ac229``)
      - top
-     - ECO phases done; first patch route left 3,486 new nets without wire (sign-off stopped at parasitics); whole global route congested (GRT-0116)
+     - ECO phases done; first patch route left 3,486 new nets without wire (sign-off stopped at parasitics); whole global route congested (GRT-0116), since the old wires were kept
      - -42.71 after the swaps, -39.10 after the electrical phase (extraction; new nets without wire)
      - not read
      - +5.01 at FF, +8.56 at SS after the hold phases (same parasitics)
-     - 5,343 on 3,509 gcells (whole global route at 25%)
+     - 5,343 on 3,509 gcells (global route of the new nets alone, at 25%)
      - 0 in the first attempt's detailed route, with the new nets unrouted
      - 35 clock cells, 634 hold cells, 2,817 slew buffers added
      - array_route.rst

@@ -6,7 +6,7 @@
 
 The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and clean rebuilds on new build machines at commits `1a03130` and `3c442b9` gave the same verdict and the same figures. Since commit `3c442b9` the tile's Liberty views hold their setup values at 150 ps of input slew and their hold values at 0 ps, with 150 ps as each data input's `max_transition`; against the former views, which took both at the driving cell's slew, the setup values rose by 24.9 ps on average at SS and the hold values by 10.0 ps (runs/tile_route.rst, section Views at two input slews). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`), and its clock trunk to the tiles has a rule of double spacing (commit `3db6d1c`). The top was built again on the tile's two-slew views: placed and taken through its tree at `a151c6f`, routed at `ea494bc` and taken to its final stage at `c9d524f` (`make array THREADS=11`). Its route stage ran without slew repair, since that repair stopped the stage with a fault of the global router (GRT-0183), and its ECO ran threshold swaps only, since the patch round that repairs slew and adds hold buffers (a whole detailed route, about two hours) could not end within the session. On that top `signoff run signoff/gpm_array.toml` gives SIGNOFF FAIL with 25 checks passed (failed: levels; open: slack, clocks, electrical, faults): setup -42.7 ps at 9 endpoints (a broadcast stage register that drives 33.3 fF at 526 ps of slew), hold -9.0 ps at FF, 2,610 slew misses at SS (runs/array_route.rst, section Route on the new tile views; runs/signoff.csv). The ECO's patch round, which repairs slew, adds hold cells and moves clock leaves, then ran on that route for the first time (commits `5b07512` to `a0ac229`); its first complete route left the 3,486 nets of its new cells without wire, which sign-off's parasitics check found, and its route with a whole global route was not signed off within this session (runs/array_route.rst, section Patch round on the route of ea494bc). The best routed top so far remains that of `3db6d1c` on the former views: setup -4.9 ps at one endpoint, hold -15.0 ps at FF, 703 slew misses at SS. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes the scripts of commit `a0ac229` and the records that follow it.
+**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and clean rebuilds on new build machines at commits `1a03130` and `3c442b9` gave the same verdict and the same figures. Since commit `3c442b9` the tile's Liberty views hold their setup values at 150 ps of input slew and their hold values at 0 ps, with 150 ps as each data input's `max_transition`; against the former views, which took both at the driving cell's slew, the setup values rose by 24.9 ps on average at SS and the hold values by 10.0 ps (runs/tile_route.rst, section Views at two input slews). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`), and its clock trunk to the tiles has a rule of double spacing (commit `3db6d1c`). The top was built again on the tile's two-slew views: placed and taken through its tree at `a151c6f`, routed at `ea494bc` and taken to its final stage at `c9d524f` (`make array THREADS=11`). Its route stage ran without slew repair, since that repair stopped the stage with a fault of the global router (GRT-0183), and its ECO ran threshold swaps only, since the patch round that repairs slew and adds hold buffers (a whole detailed route, about two hours) could not end within the session. On that top `signoff run signoff/gpm_array.toml` gives SIGNOFF FAIL with 25 checks passed (failed: levels; open: slack, clocks, electrical, faults): setup -42.7 ps at 9 endpoints (a broadcast stage register that drives 33.3 fF at 526 ps of slew), hold -9.0 ps at FF, 2,610 slew misses at SS (runs/array_route.rst, section Route on the new tile views; runs/signoff.csv). The ECO's patch round, which repairs slew, adds hold cells and moves clock leaves, then ran on that route for the first time (commits `5b07512` to `a0ac229`); its first complete route left the 3,486 nets of its new cells without wire, which sign-off's parasitics check found, and its route with a whole global route overflowed, since the route stage's wires were still in place, and the fix for that was not run within this session (runs/array_route.rst, section Patch round on the route of ea494bc). The best routed top so far remains that of `3db6d1c` on the former views: setup -4.9 ps at one endpoint, hold -15.0 ps at FF, 703 slew misses at SS. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes the scripts of commit `dbd889d` and the records that follow it.
 
 ![final gpm_array, cells coloured by unit](runs/gpm_array_final.png)
 
@@ -40,7 +40,7 @@ RTL freeze was declared at commit `4e583cf`. The one RTL change since is the bro
 Closed in this landing:
 - the tile's sign-off on its GDS as written again by its final stage: **SIGNOFF PASS gpm_tile**, 27 checks passed, the same figures (runs/array_route.rst, section Patch round on the route of ea494bc)
 - the ECO's patch round ran on the top for the first time: its clock phase now also moves `reg_clk` to the `clk` registers' mean (from 55.7 ps before it to 11.4 ps after it at SS on the ECO's extraction, three delay cells) and the earliest port registers within sign-off's port skew (from 50.0 to 41.4 ps before the mean, one delay cell on each of 29 leaves); 634 hold cells and 2,817 slew buffers followed (commit `5b07512`)
-- two faults of the patch route: a dont_touch tree buffer stopped its reconnection (commit `c422248`), and its incremental global route, in a session that had not routed globally, made no guide, so that the 3,486 nets of the new cells were left without wire under a detailed route that reported 0 violations; sign-off's parasitics check found them. The patch route now routes the whole top globally and checks that every net of two or more pins has wire (commit `a0ac229`)
+- two faults of the patch route: a dont_touch tree buffer stopped its reconnection (commit `c422248`), and its incremental global route, in a session that had not routed globally, made no guide, so that the 3,486 nets of the new cells were left without wire under a detailed route that reported 0 violations; sign-off's parasitics check found them. The patch route now routes the whole top globally and checks that every net of two or more pins has wire (commit `a0ac229`); that global route, run with the route stage's wires still in place, routed the new nets alone and overflowed by 5,343, so every wire now goes before it (commit `dbd889d`), which was not run again within this session
 - the cause of the dead tap buffer `clktrunk_tap` (see the weaknesses below)
 
 Earlier landings closed the tile's views at two input slews (commit `3c442b9`), the slew repair of stitched scan nets before the top's tree (`a151c6f`), the trunk's clock offset (a double-spacing rule, `3db6d1c`), and passed the BIST gate check and the tile IR check on the final top of `577843c`.
@@ -53,7 +53,7 @@ Open, each in signoff/pending with its figure:
 - the planted channel fault, which cannot be shown while the channel check fails on the clean top (a pending row)
 - `make signoff` has not run to a verdict: a whole run takes longer than a session here
 
-Weaknesses known and not yet addressed: the patch round's slew repair judges misses on the extraction but sizes its buffers as if their nets had no wire, and places most of its 2,817 buffers beside the broadcast stages' registers, where the whole global route of the round then overflowed (5,343 at the kit's 25% adjustment); after its own edits in the database, the clock phase's timer reads -1,316 ps of setup where the written database, read again, reads -42.7 ps, and its `reg_clk` arrival lay 4.5 ps off, so the phase's in-session figures after an edit are a guide only; synthesis merges the two stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (sign-off of the top of `3db6d1c` lists no miss on it; flat timing of the top of `577843c` read -10.3 ps of hold at FF from `g_bcast_stage[1]`'s `bc_valid` into tile 3); the result latency check finds the last refine read at the SRAMs' pins and assumes that the refine pass reads every coarse word again in order; the trunk spacing check reads no shape inside a cell or macro and no corner-to-corner distance; the trunk's tap buffer `clktrunk_tap` drives nothing in the final top: the balance (`flow/gpm_array/balance.tcl`) moves the register tree's root up the trunk, one buffer at a time, while the top's registers are late against the tiles on the estimate, and on this top it moved it twice (from +117.3 to +13.8 ps at SS in the tree stage's log), past the tap onto the trunk's centre net; the tap is left as a load without output, like the dummy that mirrors it on the other half; the balance sets the SRAMs' clock lead and the top's aim against the tiles on the placement estimate, corrected by figures of one earlier extraction (`tile_lead_ps`), not on parasitics of the routed top. The tile's Liberty views (OpenSTA's `write_timing_model`) still hold scalar setup and hold values at each data input: setup at 150 ps of input slew, hold at 0 ps. They are pessimistic wherever the top's slew lies between, and they rest on the top keeping each tile input within 150 ps, which the views' `max_transition` hands to the top's repair and to sign-off's electrical check. The views' clock insertion is also a scalar, taken with the clock pin undriven.
+Weaknesses known and not yet addressed: the patch round's slew repair judges misses on the extraction but sizes its buffers as if their nets had no wire; after its own edits in the database, the clock phase's timer reads -1,316 ps of setup where the written database, read again, reads -42.7 ps, and its `reg_clk` arrival lay 4.5 ps off, so the phase's in-session figures after an edit are a guide only; synthesis merges the two stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (sign-off of the top of `3db6d1c` lists no miss on it; flat timing of the top of `577843c` read -10.3 ps of hold at FF from `g_bcast_stage[1]`'s `bc_valid` into tile 3); the result latency check finds the last refine read at the SRAMs' pins and assumes that the refine pass reads every coarse word again in order; the trunk spacing check reads no shape inside a cell or macro and no corner-to-corner distance; the trunk's tap buffer `clktrunk_tap` drives nothing in the final top: the balance (`flow/gpm_array/balance.tcl`) moves the register tree's root up the trunk, one buffer at a time, while the top's registers are late against the tiles on the estimate, and on this top it moved it twice (from +117.3 to +13.8 ps at SS in the tree stage's log), past the tap onto the trunk's centre net; the tap is left as a load without output, like the dummy that mirrors it on the other half; the balance sets the SRAMs' clock lead and the top's aim against the tiles on the placement estimate, corrected by figures of one earlier extraction (`tile_lead_ps`), not on parasitics of the routed top. The tile's Liberty views (OpenSTA's `write_timing_model`) still hold scalar setup and hold values at each data input: setup at 150 ps of input slew, hold at 0 ps. They are pessimistic wherever the top's slew lies between, and they rest on the top keeping each tile input within 150 ps, which the views' `max_transition` hands to the top's repair and to sign-off's electrical check. The views' clock insertion is also a scalar, taken with the clock pin undriven.
 
 ## Use
 
