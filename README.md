@@ -6,7 +6,7 @@
 
 The picture is the signed-off final tile (125.4 x 83.4 um) from `runs/tile_route.rst`, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and clean rebuilds on new build machines at commits `1a03130` and `3c442b9` gave the same verdict and the same figures. Since commit `3c442b9` the tile's Liberty views hold their setup values at 150 ps of input slew and their hold values at 0 ps, with 150 ps as each data input's `max_transition`; against the former views, which took both at the driving cell's slew, the setup values rose by 24.9 ps on average at SS and the hold values by 10.0 ps (runs/tile_route.rst, section Views at two input slews). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`), and its clock trunk to the tiles has a rule of double spacing (commit `3db6d1c`). The top was built again on the tile's two-slew views: placed and taken through its tree at `a151c6f`, routed at `ea494bc` and taken to its final stage at `c9d524f` (`make array THREADS=11`). Its route stage ran without slew repair, since that repair stopped the stage with a fault of the global router (GRT-0183), and its ECO ran threshold swaps only, since the patch round that repairs slew and adds hold buffers (a whole detailed route, about two hours) could not end within the session. On that top `signoff run signoff/gpm_array.toml` gives SIGNOFF FAIL with 25 checks passed (failed: levels; open: slack, clocks, electrical, faults): setup -42.7 ps at 9 endpoints (a broadcast stage register that drives 33.3 fF at 526 ps of slew), hold -9.0 ps at FF, 2,610 slew misses at SS (runs/array_route.rst, section Route on the new tile views; runs/signoff.csv). The ECO's patch round, which repairs slew, adds hold cells and moves clock leaves, then ran on that route for the first time (commits `5b07512` to `a0ac229`); its first complete route left the 3,486 nets of its new cells without wire, which sign-off's parasitics check found, and its route with a whole global route overflowed, since the route stage's wires were still in place, and the fix for that was not run within this session (runs/array_route.rst, section Patch round on the route of ea494bc). The best routed top so far remains that of `3db6d1c` on the former views: setup -4.9 ps at one endpoint, hold -15.0 ps at FF, 703 slew misses at SS. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes the scripts of commit `dbd889d` and the records that follow it.
+**The tile is signed off; the block is not.** The tile, built by make with the scripts of commit `da9f441` (ECO) on the stages of `a2c9452`, gives **SIGNOFF PASS gpm_tile** with 27 checks passed (runs/tile_route.rst, runs/signoff.csv, from commit `ec973a0`), and clean rebuilds on new build machines at commits `1a03130` and `3c442b9` gave the same verdict and the same figures. Since commit `3c442b9` the tile's Liberty views hold their setup values at 150 ps of input slew and their hold values at 0 ps, with 150 ps as each data input's `max_transition`; against the former views, which took both at the driving cell's slew, the setup values rose by 24.9 ps on average at SS and the hold values by 10.0 ps (runs/tile_route.rst, section Views at two input slews). The top is not signed off. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`), and its clock trunk to the tiles has a rule of double spacing (commit `3db6d1c`). The top was built again on the tile's two-slew views: placed and taken through its tree at `a151c6f`, routed at `ea494bc` and taken to its final stage at `c9d524f` (`make array THREADS=11`). Its route stage ran without slew repair, since that repair stopped the stage with a fault of the global router (GRT-0183), and its ECO ran threshold swaps only, since the patch round that repairs slew and adds hold buffers (a whole detailed route, about two hours) could not end within the session. On that top `signoff run signoff/gpm_array.toml` gives SIGNOFF FAIL with 25 checks passed (failed: levels; open: slack, clocks, electrical, faults): setup -42.7 ps at 9 endpoints (a broadcast stage register that drives 33.3 fF at 526 ps of slew), hold -9.0 ps at FF, 2,610 slew misses at SS (runs/array_route.rst, section Route on the new tile views; runs/signoff.csv). The ECO's patch round, which repairs slew, adds hold cells and moves clock leaves, then ran on that route for the first time (commits `5b07512` to `dbd889d`); its first complete route left the 3,486 nets of its new cells without wire, which sign-off's parasitics check found, and its route with a whole global route overflowed, since the route stage's wires were still in place, and the fix for that was not run within this session (runs/array_route.rst, section Patch round on the route of ea494bc). The best routed top so far remains that of `3db6d1c` on the former views: setup -4.9 ps at one endpoint, hold -15.0 ps at FF, 703 slew misses at SS. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the text describes the scripts of commit `dbd889d` and the records that follow it.
 
 ![final gpm_array, cells coloured by unit](runs/gpm_array_final.png)
 
@@ -39,7 +39,7 @@ RTL freeze was declared at commit `4e583cf`. The one RTL change since is the bro
 
 Closed in this landing:
 - the tile's sign-off on its GDS as written again by its final stage: **SIGNOFF PASS gpm_tile**, 27 checks passed, the same figures (runs/array_route.rst, section Patch round on the route of ea494bc)
-- the ECO's patch round ran on the top for the first time: its clock phase now also moves `reg_clk` to the `clk` registers' mean (from 55.7 ps before it to 11.4 ps after it at SS on the ECO's extraction, three delay cells) and the earliest port registers within sign-off's port skew (from 50.0 to 41.4 ps before the mean, one delay cell on each of 29 leaves); 634 hold cells and 2,817 slew buffers followed (commit `5b07512`)
+- the ECO's patch round ran through its four phases on the top for the first time: its clock phase now also moves `reg_clk` to the `clk` registers' mean (from 55.7 ps before it to 11.4 ps after it at SS on the ECO's extraction, three delay cells) and the earliest port registers within sign-off's port skew (from 50.0 to 41.4 ps before the mean, one delay cell on each of 29 leaves); 634 hold cells and 2,817 slew buffers followed (commit `5b07512`)
 - two faults of the patch route: a dont_touch tree buffer stopped its reconnection (commit `c422248`), and its incremental global route, in a session that had not routed globally, made no guide, so that the 3,486 nets of the new cells were left without wire under a detailed route that reported 0 violations; sign-off's parasitics check found them. The patch route now routes the whole top globally and checks that every net of two or more pins has wire (commit `a0ac229`); that global route, run with the route stage's wires still in place, routed the new nets alone and overflowed by 5,343, so every wire now goes before it (commit `dbd889d`), which was not run again within this session
 - the cause of the dead tap buffer `clktrunk_tap` (see the weaknesses below)
 
@@ -47,7 +47,7 @@ Earlier landings closed the tile's views at two input slews (commit `3c442b9`), 
 
 Open, each in signoff/pending with its figure:
 - the top's levels check, which no run of the top has judged since the tile's new sign-off
-- the top's timing, slew and clocks: the last signed top (`c9d524f`, threshold swaps only) reads setup -42.7 ps, hold -9.0 ps at FF and 2,610 slew misses at SS. The patch round's top with a whole global route (`a0ac229`) was not signed off in this session; see runs/array_route.rst for how far it got
+- the top's timing, slew and clocks: the last signed top (`c9d524f`, threshold swaps only) reads setup -42.7 ps, hold -9.0 ps at FF and 2,610 slew misses at SS. The patch round's route with every wire destroyed first (`dbd889d`) has not run; runs/array_route.rst tells how far the round got
 - the clock arrival window: on the last signed top the `reg_clk` registers lie 55.7 ps before the top's `clk` registers at SS, and 4 SRAM clock pins after them; at FF the tiles lie 28.8 ps after the top's registers, since the trunk's delay grows less from FF to SS (1.66 times) than the register trees' (1.82 times), which a balance at one corner cannot meet at both
 - flat timing across the hierarchy: mode func on the top of `c9d524f` reads setup -23.8 ps and hold -4.7 ps at SS, and hold -9.0 ps at FF (sign-off reads setup -42.7 ps on the tile's view); mode shift was not run on it (runs/checks.rst); placed timing of the top (-44.1 ps, the core reset's buffer tree) and the end channels (12.096 um against 12 um)
 - the planted channel fault, which cannot be shown while the channel check fails on the clean top (a pending row)
