@@ -126,3 +126,16 @@ On the patch round's first final top
 The final database of the patch round's first complete route (runs/array_route.rst, section Patch round on the route of ea494bc) has 3,486 nets without wire, those of the round's new cells, so no timing, clock or IR check was run on it. Two checks that read no parasitics were: ``make check-slvt-array ARRAY_CHECK_DB=build/gpm_array/final/final.odb`` passes with 5.1% (3,278 SLVT of 64,582 standard cells; 3.8% on the top of ``c9d524f`` before the round), and ``make check-trunk-spacing`` passes on the trunk as the round's detailed route made it again, with the same worst figures as on the top of ``c9d524f`` (18 nets, 0.050 um against 0.048 um on M4 and M5, 0.066 and 0.074 um against 0.064 um on M6 and M7).
 
 The patch route's own check, that every net of two or more pins has wire after the detailed route (``flow/gpm_array/patch_route.tcl``, commit ``a0ac229``), reads 3,486 nets without wire on that database, ``clkshift1_reg_0_net`` first.
+
+On the patch round's top routed whole
+-------------------------------------
+
+On the final top of the patch round routed whole (runs/array_route.rst, section Patch round routed whole), beside its sign-off run:
+
+- ``make check-clock-window`` fails. At SS the tiles' registers lie 7.3 ps before the top's ``clk`` registers (830.4 ps) and the 44 ``reg_clk`` registers 26.5 ps after them: means 38.8 ps apart (at most 30); 4 SRAM clock pins lie after the top's registers. At FF the tiles lie 20.9 ps after and ``reg_clk`` 39.3 ps after (39.3 ps apart); 2 SRAM clock pins lie after. Before the round (``c9d524f``) the means lay 70.4 ps apart at SS and 42.5 ps at FF.
+- ``make check-flat-timing`` fails. Mode func: at SS setup WNS -60.3 ps (TNS -1,487.1 ps; top to tile, ``g_bcast_stage[0]`` ``bc_data[255]`` into tile 3) and hold WNS -5.3 ps; at FF setup +209.7 ps and hold WNS -46.1 ps (TNS -450.3 ps, a path inside the top, as in sign-off). Mode shift: SS passes, FF reads hold -11.9 ps. In mode func every kind of path across a tile's boundary meets hold at both corners (worst 21.8 ps at FF, port to tile), and setup at SS fails only from the top to the tiles.
+- ``make check-ir-tiles`` passes: worst 1.887% of the supply (VSS at tile 6: 1.379% at the top, 0.508% inside the tile), at most 3.00%.
+- ``make check-trunk-spacing`` passes: 18 nets with the rule, worst 0.050 um on M4 against 0.048 um, none closer.
+- ``make check-bist-gates`` passes: STATUS 0x60 on good SRAMs; 0x20 and BIST_RESULT 0x055a0020 for SRAM 5 word 90 bit 77 stuck at 1.
+- ``make check-scan-array ARRAY_SCAN_DB=build/gpm_array/final/final.odb`` passes: every chain shifts its pattern through.
+- ``make check-slvt-array ARRAY_CHECK_DB=build/gpm_array/final/final.odb`` passes: 5.1% (3,278 SLVT of 64,582 standard cells).

@@ -276,6 +276,16 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 in the first attempt's detailed route, with the new nets unrouted
      - 35 clock cells, 634 hold cells, 2,817 slew buffers added
      - array_route.rst
+   * - array patch round routed whole, every wire destroyed first (scripts of ``dbd889d``)
+     - top
+     - final; SIGNOFF FAIL, 25 passed
+     - -72.0 at 126 endpoints (sign-off)
+     - -2.456 (sign-off)
+     - -5.3 at SS, -24.8 at TT, -46.1 at FF (sign-off)
+     - none left (the whole global route ended without GRT-0116)
+     - 0 after 9 iterations (34,378 after the first)
+     - 577 slew misses at SS (2,610 before the round); port skew passes
+     - array_route.rst
 
 RTL freeze
 ----------
