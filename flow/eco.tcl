@@ -41,7 +41,9 @@ proc write_touched {names} {
 }
 set check [expr {$phase eq "setup" ? "max" : "min"}]
 if {![info exists eco_setup_margin]} { set eco_setup_margin 0 }
-set margin [expr {$phase eq "setup" ? $eco_setup_margin : $hold_margin / 2.0}]
+if {![info exists eco_hold_margin]} { set eco_hold_margin [dict create hold $hold_margin hold_slow $hold_margin] }
+# A phase repairs whenever its worst slack lies below the margin that its repair aims at.
+set margin [expr {$phase eq "setup" ? $eco_setup_margin : [dict get $eco_hold_margin $phase]}]
 # Electrical misses are counted in every phase, each at its own corner, and repaired in the setup
 # phase: the rebuilt tile's sign-off read 0.3242 ns of slew at FF (limit 0.32) at 8 pins of one
 # 89-load net that met the limit at SS, where alone the ECO had counted them.
@@ -211,8 +213,6 @@ foreach inst [$block getInsts] {
     if {[string match FILLER_* [$inst getName]]} continue
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-
-if {![info exists eco_hold_margin]} { set eco_hold_margin [dict create hold $hold_margin hold_slow $hold_margin] }
 
 # Once the block is routed globally in the session, the resizer drops the extracted parasitics
 # for wire-load models (EST-0027) unless it is given the global route's. On the tile's first
