@@ -83,6 +83,12 @@ module = "coarse_lane"
 text = ["5'sd1, -5'sd1"]
 reason = "no partition mode has an x or y step of 1, because H.266 uses none of the angle indices 7, 9, 23 and 25"
 
+# peak load, the cycles in which the tiles hold the refine beats of the sustained run's sixth search
+[power]
+workload = "test=sustained"
+from_ns = "refine_start_ns"
+to_ns = "refine_end_ns"
+
 # own checks, each shown failing on a planted bad input
 [[fault]]
 name = "xcheck_rank_running"

@@ -56,6 +56,8 @@ module fakeram_256x128 (
       rd_out <= faulty_word(memory[addr_in], addr_in);
       if (we_in) begin
         memory[addr_in] <= wd_in;
+      end else begin
+        gpm_sram_fault_pkg::note_read(sram_index, int'(addr_in));
       end
     end
   end

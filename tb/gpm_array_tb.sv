@@ -1238,21 +1238,92 @@ module gpm_array_tb;
     end
   endtask
 
+  // search passes at the SRAM pins
+  localparam int SRAMS_PER_BUFFER = 6;
+  localparam int CU64_WORDS = 256;
+
+  // A read taken by the macros at one edge reaches the tiles' bcast_in registers four edges later,
+  // through the read register, bcast_launch, bcast_stage and bcast_in.
+  localparam int BROADCAST_STAGES = 4;
+
+  class read_pass_c;
+    int buffer;
+    realtime first_edge;
+    realtime last_edge;
+    int addresses [$];
+  endclass
+
+  // Every search read takes one word from all six macros of one buffer, and a pass is a run of such
+  // reads on consecutive edges. The coarse and refine passes of a search read the same words of the
+  // same buffer, with the survivor wait between them, so they alternate.
+  function automatic void find_passes(ref read_pass_c passes [$]);
+    real cycle_ns;
+    int at;
+    read_pass_c pass;
+
+    cycle_ns = high_ns + low_ns;
+    passes.delete();
+    at = 0;
+    while (at < gpm_sram_fault_pkg::reads.size()) begin
+      realtime read_edge;
+      int buffer;
+      int address;
+      bit [11:0] readers;
+
+      read_edge = gpm_sram_fault_pkg::reads[at].edge_ns;
+      buffer = gpm_sram_fault_pkg::reads[at].sram / SRAMS_PER_BUFFER;
+      address = gpm_sram_fault_pkg::reads[at].address;
+      readers = '0;
+      while (at < gpm_sram_fault_pkg::reads.size() && gpm_sram_fault_pkg::reads[at].edge_ns - read_edge < 0.25 * cycle_ns) begin
+        check(gpm_sram_fault_pkg::reads[at].sram / SRAMS_PER_BUFFER == buffer
+              && gpm_sram_fault_pkg::reads[at].address == address,
+              $sformatf("sustained: SRAM %0d reads word %0d at %0.3f ns, apart from SRAM %0d word %0d",
+                        gpm_sram_fault_pkg::reads[at].sram, gpm_sram_fault_pkg::reads[at].address, read_edge,
+                        buffer * SRAMS_PER_BUFFER, address));
+        readers[gpm_sram_fault_pkg::reads[at].sram] = 1'b1;
+        at++;
+      end
+      check(readers == 12'h03F << (buffer * SRAMS_PER_BUFFER),
+            $sformatf("sustained: SRAMs %b read at %0.3f ns, not the six of one buffer", readers, read_edge));
+
+      if (passes.size() > 0 && passes[passes.size() - 1].buffer == buffer
+          && read_edge - passes[passes.size() - 1].last_edge < 1.25 * cycle_ns) begin
+        pass = passes[passes.size() - 1];
+      end else begin
+        pass = new();
+        pass.buffer = buffer;
+        pass.first_edge = read_edge;
+        passes.push_back(pass);
+      end
+      pass.last_edge = read_edge;
+      pass.addresses.push_back(address);
+    end
+  endfunction
+
   // sustained
   task automatic run_sustained();
     int worst;
     int interval;
+    int sample_result;
+    read_pass_c passes [$];
+    read_pass_c coarse;
+    read_pass_c refine;
+    real cycle_ns;
+    realtime beats_start;
+    realtime beats_end;
     realtime window_start;
     realtime window_end;
-    int sample_result;
 
     ref_valid_percent = 100;
     res_ready_percent = 100;
     gap_percent = 0;
+    gpm_sram_fault_pkg::reads.delete();
+    gpm_sram_fault_pkg::read_trace = 1'b1;
     for (int n = 0; n < 8; n++) begin
       void'(send_cu(3, 3, 6, PATTERN_DIAGONAL, ORDER_RASTER));
     end
     wait_idle(12000, "sustained");
+    gpm_sram_fault_pkg::read_trace = 1'b0;
 
     if (result_cycles.size() < 8) begin
       fail("sustained: fewer than eight results");
@@ -1268,13 +1339,45 @@ module gpm_array_tb;
     $display("FIGURE cu64_cycles %0d", worst);
     check(worst <= 800, $sformatf("sustained: %0d cycles between results, more than 800", worst));
 
-    // A result leaves at most 32 cycles after the last refine read of its search, and the refine pass of a
-    // 64x64 CU is 256 reads, so the window below ends inside that pass and spans its length.
+    // refine pass of the sixth search, while the seventh CU loads
     sample_result = 5;
-    window_end = result_present_times[sample_result] - 32.0 * period_ns;
-    window_start = window_end - 256.0 * period_ns;
-    $display("FIGURE refine_start_ns %0d", $rtoi(window_start) + 1);
-    $display("FIGURE refine_end_ns %0d", $rtoi(window_end));
+    find_passes(passes);
+    if (passes.size() != 2 * result_cycles.size()) begin
+      fail($sformatf("sustained: %0d search passes read at the SRAMs for %0d results", passes.size(),
+                     result_cycles.size()));
+      return;
+    end
+    coarse = passes[2 * sample_result];
+    refine = passes[2 * sample_result + 1];
+    check(refine.buffer == coarse.buffer && refine.addresses == coarse.addresses,
+          "sustained: the refine pass does not read the coarse pass's words of its buffer again");
+    check(refine.addresses.size() == CU64_WORDS,
+          $sformatf("sustained: the refine pass reads %0d words, expected %0d", refine.addresses.size(), CU64_WORDS));
+
+    // The refine beats stand in the tiles' bcast_in registers from the rising edge beats_start to the
+    // one before beats_end. The window runs from the falling edge before the first beat to the
+    // falling edge in the last beat's cycle, because power counts the toggles after its start and
+    // up to its end.
+    cycle_ns = high_ns + low_ns;
+    beats_start = refine.first_edge + BROADCAST_STAGES * cycle_ns;
+    beats_end = refine.last_edge + (BROADCAST_STAGES + 1) * cycle_ns;
+    check(result_present_times[sample_result] > beats_end,
+          "sustained: the sixth result is presented before the refine beats of its search end");
+    window_start = beats_start - low_ns;
+    window_end = beats_end - low_ns;
+
+    // a window ending 32 cycles ahead of the result, which the check must refuse
+    if ($test$plusargs("window_from_result")) begin
+      window_end = result_present_times[sample_result] - 32.0 * cycle_ns;
+      window_start = window_end - real'(CU64_WORDS) * cycle_ns;
+    end
+
+    check(window_end > window_start && window_start >= beats_start - low_ns - 0.001
+          && window_end <= beats_end - low_ns + 0.001,
+          $sformatf("sustained: power window %0.3f to %0.3f ns leaves the refine beats at the tiles, %0.3f to %0.3f ns",
+                    window_start, window_end, beats_start, beats_end));
+    $display("FIGURE refine_start_ns %0.3f", window_start);
+    $display("FIGURE refine_end_ns %0.3f", window_end);
   endtask
 
   // two and four candidates, bound by the search
