@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``gpm_array`` is a hard block of 1088.154 x 238.95 um in ASAP7, designed for 943 ps in the SS corner. It contains eight instances of the hardened tile ``gpm_tile`` in one row along its north edge, twelve ``fakeram_256x128`` SRAMs, and its own power grid up to M9. The chip carries one instance. Its function, ports and registers are specified in :doc:`plan` and :doc:`interface`.
+``gpm_array`` is a hard block of 1,105.164 x 257.31 um in ASAP7, designed for 943 ps in the SS corner. It contains eight instances of the hardened tile ``gpm_tile`` in one row along its north edge, twelve ``fakeram_256x128`` SRAMs, and its own power grid up to M9. The chip carries one instance. Its function, ports and registers are specified in :doc:`plan` and :doc:`interface`.
 
 Hand-off views
 --------------
@@ -90,7 +90,7 @@ Clocks
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are asynchronous and active low. They may be asserted and released in either order. Each must be held low for at least four cycles of its own clock (``clk`` for ``rst_n``, ``reg_clk`` for ``reg_rst_n``), with that clock running, because both edges are synchronized inside. A reset takes effect two to three cycles after its pin falls, and the ports behind it are ready again within eight cycles of its release. What each reset does on its own is specified in :doc:`interface`, section Resets.
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low. They may be asserted and released in either order. Each must be held low for at least four cycles of its own clock (``clk`` for ``rst_n``, ``reg_clk`` for ``reg_rst_n``), with that clock running, because both edges are synchronized inside. The timing of each reset at the ports and what it does on its own are specified in :doc:`interface`, section Resets.
 
 Pass-through
 ------------
@@ -100,7 +100,7 @@ Pass-through
 Power
 -----
 
-The grid expects bumps on a 50 um pitch across the whole block, alternating VDD and VSS in a checkerboard, each landing on a 16 x 16 um pad over the block's M9 straps. The chip's bump map must place a bump of the right rail over every site of that pattern.
+The grid expects bumps on a 50 um pitch across the whole block, alternating VDD and VSS in a checkerboard, each landing on a 16 x 16 um pad over the block's M9 straps. The pattern is centred on the block, in 22 columns and 5 rows, with the south-west site centred at (27.582, 28.655) um from the block's origin. VDD lies where column plus row is even, counting from 0 at the south-west site, and VSS where it is odd. The chip's bump map must place a bump of the right rail over every site of that pattern, since those are the pads at which the block's IR analysis feeds each rail.
 
 The static IR limit is 3% on each rail at 1.25 times the peak-load power, which is 2.4% at the peak itself. Inside the block it is split as 0.6% within each tile and 1.8% from the bumps to the tile pins and the top's cells. The analysis takes the bumps as ideal sources, so the drop in the package and the bumps themselves lies outside this budget.
 
@@ -109,7 +109,7 @@ Test
 
 Scan shift runs in mode ``shift``, with ``test_mode`` and ``scan_en`` high and ``scan_clk`` at 100 MHz. The eight chains run from ``scan_in[n]`` to ``scan_out[n]`` as listed in :doc:`interface`, section Scan chains. Every scan cell has only an inverting output, so a chain inverts the data at every stage. Only the modes ``func`` and ``shift`` are constrained.
 
-BIST is started by writing 1 to ``CONTROL.bist_start`` through the register port, and its outcome is read from ``STATUS`` and ``BIST_RESULT`` (:doc:`interface`, section Memory BIST). The start waits until the CUs already loaded have been searched and their results taken, so ``res_ready`` must be high for the run to begin. The test itself takes about 2,560 ``clk`` cycles.
+BIST is started by writing 1 to ``CONTROL.bist_start`` through the register port, and its outcome is read from ``STATUS`` and ``BIST_RESULT`` (:doc:`interface`, section Memory BIST). The start waits until the CUs already loaded have been searched and their results taken, so ``res_ready`` must be high for the run to begin. The length of a run is given in the same section.
 
 Estimates
 ---------

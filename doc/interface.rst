@@ -116,7 +116,7 @@ Header beat (``err_header`` = 1). ``err_half_valid``, ``err_cand`` and ``err_pos
      - candidate count, 2 to 6
    * - 15:8
      - CU tag, returned with the result
-   * - 255:16
+   * - 7 and 255:16
      - ignored
 
 Data beat (``err_header`` = 0). Half h (bits 128h+127 to 128h) with ``err_half_valid[h]`` set carries the errors of subblock ``err_pos[8h+7:8h]`` of candidate ``err_cand[3h+2:3h]``. Position bits 7:4 are the subblock row (y / 4) and bits 3:0 the column (x / 4). Sample (i, j) of the subblock, column i and row j from 0 to 3, is in bits 8k+7 to 8k of the half, with k = 4j + i. A sample is an unsigned saturated error from 0 to 255. The halves of a beat and the beats of a CU may come in any order.
@@ -146,9 +146,9 @@ Checks and their outcomes. Every CU that was opened by a header is searched and 
    * - the same subblock of one candidate written twice
      - the later write wins; no error
 
-Flow control. ``err_ready`` is low during a core reset, while the loading buffer holds a complete CU that has not yet moved to search, and while the stream is closed. The stream closes at the next CU boundary (no header is accepted) when ``CONTROL.stream_enable`` is 0 or a BIST run has been requested, and no beat at all is accepted while it is closed and no CU is open. A CU moves from loading to search when the other buffer has been released by the last refine read of its own search and a result slot is free. Two result slots exist. A slot is taken when a search starts and freed when its result is transferred on the ``res_`` port, so with ``res_ready`` held low the stream stops after two CUs have been searched and a third has loaded, and no CU is lost or reordered.
+Flow control. ``err_ready`` is low during a core reset, while the loading buffer holds a complete CU that has not yet moved to search, and while the stream is closed. The stream closes at the next CU boundary (no header is accepted) when ``CONTROL.stream_enable`` is 0 or a BIST run has been requested, and no beat at all is accepted while it is closed and no CU is open. A header that ends an open CU is accepted while the stream is closing, and the stream closes at the end of the CU that it opens. The request takes hold with a lag. With no CU open, a header is still accepted at the next ``clk`` edge after the edge that accepts a write of ``stream_enable`` = 0 and none from the second, and at the next two edges after the edge that accepts a ``bist_start`` and none from the third. A CU moves from loading to search when the other buffer has been released by the last refine read of its own search and a result slot is free. Two result slots exist. A slot is taken when a search starts and freed when its result is transferred on the ``res_`` port, so with ``res_ready`` held low the stream stops after two CUs have been searched and a third has loaded, and no CU is lost or reordered.
 
-Throughput. With ``err_valid`` always high and ``res_ready`` always high, a run of 64x64 CUs with six candidates returns one result every 800 cycles or fewer in the steady state (768 data beats and one header beat per CU). CUs whose search is longer than their load (fewer candidates, smaller CUs) are limited by the search.
+Throughput. With ``err_valid`` always high and ``res_ready`` always high, a run of 64x64 CUs with six candidates returns one result every 800 cycles or fewer in the steady state (768 data beats and one header beat per CU). CUs whose search is longer than their load (fewer candidates, smaller CUs) are limited by the search and return one result every 2 S + 54 cycles or fewer, where S is the CU's number of subblocks.
 
 Result
 ------
@@ -192,9 +192,9 @@ Register port
 
 Register clock. ``reg_clk`` is ``clk`` divided by 2, and its rising edges coincide with every other rising edge of ``clk``. At the ports a ``reg_clk`` edge arrives between 0 and 40 ps after the ``clk`` edge that it coincides with, at every corner. This is a requirement on the clock divider outside the block, and the constraints time both clocks against it.
 
-Transfers. The slave accepts a write when ``awvalid`` and ``wvalid`` are both high and no write response is outstanding, with ``awready`` and ``wready`` high together for one cycle. It accepts a read when ``arvalid`` is high and no read response is outstanding. At most one write and one read are outstanding. A write takes effect in the cycle it is accepted. A read accepted in the same cycle as a write to the same register returns the value from before the write. Byte lanes whose ``wstrb`` bit is 0 are not written. An address whose bits 1:0 are not zero, an address not in the map, and a write to a read-only register give ``SLVERR`` (2'b10) and have no effect, and such a read returns 0. Every other access gives ``OKAY``.
+Transfers. The slave accepts a write when ``awvalid`` and ``wvalid`` are both high and no write response is outstanding, with ``awready`` and ``wready`` high together for one cycle. It accepts a read when ``arvalid`` is high and no read response is outstanding. At most one write and one read are outstanding. With no response outstanding, a request is accepted at the second ``reg_clk`` edge at which it is presented, and ``bvalid`` or ``rvalid`` rises at that edge, so the response can complete at the next one. A write takes effect at the edge that accepts it, and the core acts on it from the next ``clk`` edge (for the stream, see Error stream). A read accepted in the same cycle as a write to the same register returns the value from before the write. Byte lanes whose ``wstrb`` bit is 0 are not written. An address whose bits 1:0 are not zero, an address not in the map, and a write to a read-only register give ``SLVERR`` (2'b10) and have no effect, and such a read returns 0. Every other access gives ``OKAY``.
 
-All of ``awready``, ``wready`` and ``arready`` are low while either reset is active, because the registers start and observe core logic. The readies come from flip-flops, so they fall within five ``clk`` cycles after ``rst_n`` falls and within four ``reg_clk`` cycles after ``reg_rst_n`` falls. A write accepted while a core reset takes hold still changes ``CONTROL``, and a BIST start in it is discarded by the reset. Only ``OKAY`` and ``SLVERR`` are ever returned, so bit 0 of ``bresp`` and ``rresp`` is always 0, and only bits 2:0 of ``wdata`` and bit 0 of ``wstrb`` are used.
+All of ``awready``, ``wready`` and ``arready`` are low while either reset is active, because the registers start and observe core logic (see Resets for when they fall and rise). A write accepted while a core reset takes hold still changes ``CONTROL``, and a BIST start in it is discarded by the reset. Only ``OKAY`` and ``SLVERR`` are ever returned, so bit 0 of ``bresp`` and ``rresp`` is always 0, and only bits 2:0 of ``wdata`` and bit 0 of ``wstrb`` are used.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ All of ``awready``, ``wready`` and ``arready`` are low while either reset is act
    * - 0x08
      - ``STATUS``
      - RO
-     - bit 0 ``stream_error`` (sticky); bit 1 ``loading``, a CU is open; bit 2 ``searching``; bit 3 ``result_valid`` (``res_valid``); bit 4 ``bist_busy``; bit 5 ``bist_done``; bit 6 ``bist_pass``; bit 7 ``stream_closed``
+     - bit 0 ``stream_error`` (sticky); bit 1 ``loading``, a CU is open; bit 2 ``searching``, set from the CU's move into search to its last refine read, so 0 while its result is selected; bit 3 ``result_valid`` (``res_valid``); bit 4 ``bist_busy``; bit 5 ``bist_done``; bit 6 ``bist_pass``; bit 7 ``stream_closed``, set from the CU boundary at which the stream closes, so 0 while a CU is open
    * - 0x0C
      - ``BIST_RESULT``
      - RO
@@ -229,17 +229,17 @@ All of ``awready``, ``wready`` and ``arready`` are low while either reset is act
      - RO
      - results transferred with the error flag since the last core reset
 
-``STATUS.stream_error`` set by the stream and cleared by ``error_clear`` in the same cycle stays set. ``bist_start`` and ``error_clear`` written together act together.
+A read returns each register as it stands at the edge that accepts it. Every ``STATUS`` bit and counter follows the port event behind it within six ``clk`` cycles, so a read accepted at the sixth ``clk`` edge after the event or later sees it. The slowest is ``stream_error``, set five edges after an ``err_last`` that leaves a subblock missing. ``STATUS.stream_error`` set by the stream and cleared by ``error_clear`` in the same cycle stays set. ``bist_start`` and ``error_clear`` written together act together.
 
 Memory BIST
 -----------
 
-SRAM n, for n from 0 to 11, holds candidate n mod 6 of buffer n / 6. Writing ``CONTROL.bist_start`` sets ``STATUS.bist_busy`` and clears ``bist_done``, ``bist_pass`` and ``BIST_RESULT``. The stream closes at the next CU boundary, the CUs already loaded are searched, and their results are transferred on the ``res_`` port. Only then does the March C- test run on all twelve SRAMs in parallel: up (write 0); up (read 0, write 1); up (read 1, write 0); down (read 0, write 1); down (read 1, write 0); up (read 0), with whole words of zeros or ones. A mismatch sets the SRAM's bit in ``BIST_RESULT``. The first mismatch in time records its address, and the lowest failing SRAM at that read. At the end ``bist_busy`` falls, ``bist_done`` rises, ``bist_pass`` is set when no SRAM failed, both buffers are empty and the stream reopens. A start while ``bist_busy`` is set is ignored. A core reset aborts a run and clears its status. A reset of the register domain alone does not stop it.
+SRAM n, for n from 0 to 11, holds candidate n mod 6 of buffer n / 6. Writing ``CONTROL.bist_start`` sets ``STATUS.bist_busy`` and clears ``bist_done``, ``bist_pass`` and ``BIST_RESULT``. The stream closes at the next CU boundary, the CUs already loaded are searched, and their results are transferred on the ``res_`` port. Only then does the March C- test run on all twelve SRAMs in parallel: up (write 0); up (read 0, write 1); up (read 1, write 0); down (read 0, write 1); down (read 1, write 0); up (read 0), with whole words of zeros or ones. A mismatch sets the SRAM's bit in ``BIST_RESULT``. The first mismatch in time records its address, and the lowest failing SRAM at that read. At the end ``bist_busy`` falls, ``bist_done`` rises, ``bist_pass`` is set when no SRAM failed, both buffers are empty and the stream reopens. The run ends (``bist_done`` set, stream open again) 2,560 to 2,570 ``clk`` cycles after the start is accepted or after the last result ahead of it is transferred, whichever is later. A start while ``bist_busy`` is set is ignored. A core reset aborts a run and clears its status and ``BIST_RESULT``. A reset of the register domain alone does not stop it.
 
 Resets
 ------
 
-Each reset is synchronised in its own domain, on both edges, by two flip-flops, and is registered once more before it fans out. It must be held low for at least four cycles of its running clock, and the logic behind it is in reset from the fourth clock edge after the pin falls until the fourth edge after it rises.
+Each reset is synchronised in its own domain, on both edges, by two flip-flops, and is registered once more before it fans out. It must be held low for at least four cycles of its running clock. Counted in edges of that clock, a port behind the reset makes its last transfer at the third edge after the pin falls, the top's registers are in reset from the fourth edge until the fourth edge after the pin rises (most registers inside the tiles one edge later), and a transfer offered at the release is accepted at the fifth edge after the pin rises. The register port follows ``rst_n`` on its own ``reg_clk`` edges instead. Its readies fall within five ``clk`` cycles after ``rst_n`` falls, and a request offered at the release of ``rst_n`` is accepted at the sixth or seventh ``clk`` edge after the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +251,6 @@ Each reset is synchronised in its own domain, on both edges, by two flip-flops, 
      - Every CU, search, result, BIST run and status bit of the core is discarded. ``err_ready`` and ``res_valid`` are low, and the register port's readies are low. ``CONTROL`` keeps its value. ``CU_COUNT``, ``ERROR_COUNT``, the sequence number and ``STATUS`` restart from zero. The pass-through is not affected.
    * - ``reg_rst_n`` alone
      - ``CONTROL`` returns to its reset value and any register transfer in progress is abandoned without a response. The register port's readies are low. Loading, searching, results and BIST go on.
-
-Within eight cycles of a reset's release the ports behind it are ready again, so a transfer offered in the first cycle after the release completes.
 
 Scan chains
 -----------
@@ -311,4 +309,4 @@ Tile ports
      - in, out
      - pass-through, one register stage, no reset
 
-A search is a coarse pass followed by a refine pass. Each pass sends every subblock of the CU once, in raster order (row by row, column within row), with ``bc_first`` on the first beat and ``bc_last`` on the last. Beats of a pass may have idle cycles between them. ``sv_coarse_done`` pulses at most 40 cycles after the cycle in which the coarse pass's last beat is at the tile's ports. The refine pass starts only after ``sv_coarse_done``. ``sv_valid`` pulses at most 16 cycles after the refine pass's last beat, and the records hold their value until the next ``sv_coarse_done``. The next coarse pass may start in the cycle after the refine pass's last beat. ``sv_coarse_done`` and ``sv_valid`` are low during reset, and a reset abandons the search in progress.
+A search is a coarse pass followed by a refine pass. Each pass sends every subblock of the CU once, in raster order (row by row, column within row), with ``bc_first`` on the first beat and ``bc_last`` on the last. Beats of a pass may have idle cycles between them, and ``bc_refine``, ``bc_first``, ``bc_last``, ``bc_sb_x``, ``bc_sb_y`` and ``bc_data`` are ignored while ``bc_valid`` is low. ``sv_coarse_done`` pulses at most 40 cycles after the cycle in which the coarse pass's last beat is at the tile's ports. The refine pass starts only after ``sv_coarse_done``. ``sv_valid`` pulses at most 16 cycles after the refine pass's last beat, and the records hold their value until the next ``sv_coarse_done``. The next coarse pass may start in the cycle after the refine pass's last beat. ``sv_coarse_done`` and ``sv_valid`` are low during reset, and a reset abandons the search in progress. A beat may come in the first cycle after ``rst_n`` rises.

@@ -42,7 +42,7 @@ For mode m of a W x H CU, with a = angleIdx and d = distanceIdx:
 - with shiftHor = 0: offsetX = -W / 2 and offsetY = -H / 2 + s (d H / 8); with shiftHor = 1: offsetX = -W / 2 + s (d W / 8) and offsetY = -H / 2, where s is +1 for a < 16 and -1 otherwise, and d H / 8 and d W / 8 are rounded down
 - weightIdx(x, y) = (2 (x + offsetX) + 1) dx + (2 (y + offsetY) + 1) dy
 
-Sample (x, y) lies on side A of the line when weightIdx is above 0 with partFlip = 1, or below 0 with partFlip = 0. Every other sample, those on the line included, lies on side B. Side A is the side whose prediction the standard weights by more than one half.
+Sample (x, y) lies on side A of the line when weightIdx is above 0 with partFlip = 1, or below 0 with partFlip = 0. Every other sample, those on the line included, lies on side B. Every sample that the standard weights by more than one half lies on side A, and every sample weighted below one half on side B.
 
 Coarse cost
 ~~~~~~~~~~~
@@ -176,7 +176,7 @@ For a 64x64 CU with six candidates:
 
 The load takes 769 of the 800 cycles allowed for such a CU. The buffer swap and any gap in the stream may therefore take at most 31 cycles per CU. A register stage added to the broadcast (see Timing budgets) lengthens each pass by one cycle and leaves the search well inside the load.
 
-A CU of S subblocks and c candidates loads in S c / 2 data beats and a header. Its search takes 2 S reads plus about 54 cycles of pipeline, survivor wait and selection, whatever its size. Smaller CUs and CUs with fewer candidates are therefore limited by the search:
+A CU of S subblocks and c candidates loads in S c / 2 data beats and a header. Its search takes 2 S reads plus about 54 cycles of pipeline, survivor wait and selection, whatever its size. Smaller CUs and CUs with fewer candidates are therefore limited by the search, whose bound on the result rate is given in :doc:`interface`, section Error stream:
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +407,7 @@ The utilization is low because two wide buses cross the tile. The pass-through p
 Top
 ~~~
 
-The eight tiles sit in one row along the north edge, all in orientation R0, tile 0 at the west end. The channels between them are 10.854 um wide (at most 12 um), with 10.368 um at each end, so the die is 8 x 123.93 + 7 x 10.854 + 2 x 10.368 plus the core margins, 1088.154 um wide. The tile origins lie on a grid of 1.728 um by 8.64 um, a common multiple of the site, the rows and the M3 to M7 track pitches, so every tile pin lands on a track of the top. Below the row, a band of about 60 um carries the broadcast trunk and its repeaters from the centre outward, the two broadcast stages at the quarter points, and the survivor returns inward. It was planned at 40 um and widened once the stages doubled the bus between each stage and the centre. Below the band the twelve SRAMs sit in one row at the centre, in pairs whose pin edges face each other across a logic channel (one SRAM of each pair mirrored), with the read data path and the broadcast launch between them. Each pair holds the two buffers of one candidate, so a candidate's read data comes from the same channel whichever buffer is searched. ``reg_block`` and ``mbist`` sit to one side of the SRAMs, and the ingest and result logic at the centre near their pins on the south edge. The tile row (83.43 um), the band (56.4 um, the tile row's origin snapped to the 8.64 um grid), the SRAM row and the logic band below it give a die 257.31 um tall.
+The eight tiles sit in one row along the north edge, all in orientation R0, tile 0 at the west end. With the hardened tile 125.388 um wide, the channels are 11.124 um wide between tiles and 12.096 um at each end, against a limit of 12 um, so the die is 8 x 125.388 + 7 x 11.124 + 2 x 12.096 = 1,105.164 um wide. The tile origins lie on a grid of 1.728 um by 8.64 um, a common multiple of the site, the rows and the M3 to M7 track pitches, so every tile pin lands on a track of the top. Below the row, a band of about 60 um carries the broadcast trunk and its repeaters from the centre outward, the two broadcast stages at the quarter points, and the survivor returns inward. It was planned at 40 um and widened once the stages doubled the bus between each stage and the centre. Below the band the twelve SRAMs sit in one row at the centre, in pairs whose pin edges face each other across a logic channel (one SRAM of each pair mirrored), with the read data path and the broadcast launch between them. Each pair holds the two buffers of one candidate, so a candidate's read data comes from the same channel whichever buffer is searched. ``reg_block`` and ``mbist`` sit to one side of the SRAMs, and the ingest and result logic at the centre near their pins on the south edge. The tile row (83.43 um), the band (56.4 um, the tile row's origin snapped to the 8.64 um grid), the SRAM row and the logic band below it give a die 257.31 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +485,7 @@ A project script reports each tile instance at 1.25 times the peak power, as the
 Peak load
 ~~~~~~~~~
 
-The peak load is the refine pass of the top bench's sustained run, on 64x64 CUs with six candidates, noise-like errors and diagonal survivors in every tile. The pass-through carries random data with ``ref_in_valid`` high in every cycle of that window. Both levels take their power from the same window. Each SRAM is counted as 3 mW spread over its footprint (about 2.1 uW per um2), an estimate from the typical-only view.
+The peak load is the refine pass of the top bench's sustained run, on 64x64 CUs with six candidates, noise-like errors and diagonal survivors in every tile. The window is the 256 cycles in which the tiles' broadcast input registers hold the refine beats of the sixth search, while the seventh CU loads. The bench finds that pass from the reads at the SRAM pins, four register stages ahead of the tiles (the read register, ``bcast_launch``, ``bcast_stage`` and ``bcast_in``), prints the window as ``refine_start_ns`` and ``refine_end_ns``, and fails when the window leaves those beats. The pass-through carries random data with ``ref_in_valid`` high in every cycle of the window. Both levels take their power, and so the IR drop, from this window alone. Each SRAM is counted as 3 mW spread over its footprint (about 2.1 uW per um2), an estimate from the typical-only view.
 
 Test
 ----
@@ -505,4 +505,4 @@ Full scan is inserted after synthesis by the project's own odb script, which swa
 
 Reset synchronizers are left off the chains. Every clock gate's test enable is driven by ``scan_en`` to let gated registers shift. A project script simulates a shift through every chain.
 
-``mbist`` runs March C- on all twelve SRAMs in parallel (:doc:`interface`, section Memory BIST). It is started through ``CONTROL.bist_start``. The start closes the stream at the next CU boundary, and ``mbist`` takes the SRAMs only after the loaded CUs have been searched and their results transferred. March C- makes ten accesses to each word, so the test itself takes about 2,560 cycles (2.4 us), and both buffers are empty afterwards. The start is held in the ``clk`` domain, so a reset of the register domain alone does not stop a run, while a core reset aborts it.
+``mbist`` runs March C- on all twelve SRAMs in parallel (:doc:`interface`, section Memory BIST). It is started through ``CONTROL.bist_start``. The start closes the stream at the next CU boundary, and ``mbist`` takes the SRAMs only after the loaded CUs have been searched and their results transferred. March C- makes ten accesses to each word, so the test itself takes about 2,560 cycles (2.4 us), and both buffers are empty afterwards. The bound on a whole run is given in :doc:`interface`, section Memory BIST. The start is held in the ``clk`` domain, so a reset of the register domain alone does not stop a run, while a core reset aborts it.
