@@ -177,6 +177,25 @@ else
 $(eval $(call level_rules,gpm_array,array))
 endif
 
+# Hand-off constraints, one file a mode beside the other views. Each is the level's own SDC as
+# read on the final layout, written out in plain SDC that a timer takes without the sign-off
+# helpers. The top's files are written with the tile's timing views, as its stages read them.
+handoff_modes := func shift
+define handoff_sdc_rules
+build/$(1)/final/handoff_sdc.sha256: build/$(1)/final/final.odb flow/handoff_sdc.tcl \
+		$(foreach mode,$(handoff_modes),sdc/$(1)_$(mode).sdc) $$($(1)_common) $(2) FORCE
+	$$(call hash_inputs,final)
+$(foreach mode,$(handoff_modes),build/$(1)/final/$(1)_$(mode).sdc): build/$(1)/final/handoff_sdc.sha256
+	@echo "openroad hand-off SDC $$(@F)"
+	@mode=$$(patsubst $(1)_%.sdc,%,$$(@F)); DESIGN=$(1) MODE=$$$$mode $$(OPENROAD) flow/handoff_sdc.tcl \
+		> $$(@D)/handoff_$$$$mode.log 2>&1 || { tail -n 20 $$(@D)/handoff_$$$$mode.log; exit 1; }
+endef
+$(eval $(call handoff_sdc_rules,gpm_tile,))
+$(eval $(call handoff_sdc_rules,gpm_array,$(gpm_array_timing)))
+
+handoff-sdc: $(foreach level,gpm_tile gpm_array,$(foreach mode,$(handoff_modes),build/$(level)/final/$(level)_$(mode).sdc))
+.PHONY: handoff-sdc
+
 include scripts/checks.mk
 
 ci-flow: tile-place

@@ -23,7 +23,7 @@ Hand-off views
    * - SPEF
      - one set of parasitics, because ASAP7 has a single RC corner
    * - SDC
-     - one file per mode, ``func`` and ``shift``
+     - one file per mode, ``gpm_array_func.sdc`` and ``gpm_array_shift.sdc`` (``make handoff-sdc``), in plain SDC 2.1 with times in ps and capacitance in fF, clocks propagated. They are the block's own constraints as read on the final layout with its SPEF, and every port budget is an input or output delay counted from the clock pin of one register (``-reference_pin``), the one whose arrival lies nearest the mean at SS, TT and FF together. The first line names the source constraints, whose comments give the reason for each exception. ``make check-handoff-sdc`` reads each file with the netlist, SPEF and Liberty views in a plain timer and compares the slack at every corner, clock pair, port and endpoint with the source constraints.
 
 The tile's views are needed only to open the block's own database. The block uses every routing layer up to M9, so no chip net can be routed over it.
 

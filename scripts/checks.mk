@@ -91,3 +91,13 @@ checks-hierarchy: check-flat-timing check-ir-tiles check-clock-window check-trun
 
 .PHONY: check-flat-timing check-ir-tiles check-clock-window check-trunk-spacing check-bist-gates \
 	checks-hierarchy
+
+# Each hand-off SDC is read with its level's final netlist, Liberty and SPEF in a plain timer and
+# compared with the level's own constraints as sign-off reads them on the final layout. Slack at
+# every corner, clock pair, port and endpoint must agree within 0.01 ps.
+HANDOFF_SDC_LEVELS ?= gpm_tile gpm_array
+
+check-handoff-sdc:
+	@status=0; for level in $(HANDOFF_SDC_LEVELS); do scripts/handoff_sdc.sh $$level || status=1; done; exit $$status
+
+.PHONY: check-handoff-sdc
