@@ -46,6 +46,7 @@ cat "$out/tile-side.out"
 
 # the top's sign-off, every check, then the project's checks across the hierarchy
 names+=(array-signoff array-checks flat-timing ir-tiles clock-window trunk-spacing bist-gates result-latency)
+names+=(handoff-sdc check-handoff-sdc)
 step array-signoff signoff run signoff/gpm_array.toml -j 12 --record
 step array-checks make checks-array "${final_dbs[@]}"
 step flat-timing make check-flat-timing
@@ -54,6 +55,8 @@ step clock-window make check-clock-window
 step trunk-spacing make check-trunk-spacing
 step bist-gates make check-bist-gates
 step result-latency make check-result-latency
+step handoff-sdc make handoff-sdc
+step check-handoff-sdc make check-handoff-sdc
 
 for name in "${names[@]}"; do
   result=$(cut -d' ' -f1 "$out/$name.result" 2>/dev/null || echo FAIL)
