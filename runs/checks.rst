@@ -139,3 +139,26 @@ On the final top of the patch round routed whole (runs/array_route.rst, section 
 - ``make check-bist-gates`` passes: STATUS 0x60 on good SRAMs; 0x20 and BIST_RESULT 0x055a0020 for SRAM 5 word 90 bit 77 stuck at 1.
 - ``make check-scan-array ARRAY_SCAN_DB=build/gpm_array/final/final.odb`` passes: every chain shifts its pattern through.
 - ``make check-slvt-array ARRAY_CHECK_DB=build/gpm_array/final/final.odb`` passes: 5.1% (3,278 SLVT of 64,582 standard cells).
+
+Peak-power window
+-----------------
+
+The sustained run of the top bench sets the peak-power window on the refine pass. The SRAM model records its reads, the bench finds the sixth search's refine pass among them (the second unbroken run of reads of that search, 256 words, the coarse pass's words of the same buffer again), and shifts it by the four register stages from the SRAM read to the tiles' ``bcast_in`` registers. The window runs from the falling edge before the first refine beat to the falling edge in the last beat's cycle: 4,709.342 to 4,950.750 ns in the RTL run, 256 cycles. The run fails when the window leaves those beats. With ``+window_from_result``, which places the window the former way (ending 32 cycles before the sixth result), it fails:
+
+.. code-block:: text
+
+   ERROR at 6431.782 ns, cycle 6821: sustained: power window 4693.783 to 4935.191 ns leaves the refine beats at the tiles, 4709.814 to 4951.222 ns
+   BENCH FAIL
+
+The former window therefore began 16.5 cycles before the first refine beat reached a tile. Sign-off counted neither window: the configurations set no ``[power]`` window, so both levels' power was the average over the whole sustained run. Both now name ``refine_start_ns`` and ``refine_end_ns``. ``signoff run`` of each level with ``--only lock,design,bench,coverage,mutants`` passes on the RTL: 12 bench runs, lines 100% at both levels, branches 99.6% (top) and 100% (tile), mutants 30 of 30 at both, 18 of 20 (top) and 20 of 20 (tile) in control.
+
+The bench may not look inside the design, so the four stages are a constant there. ``make check-result-latency`` guards it: its bench looks inside each tile and requires every refine read at the SRAM pins to stand as a refine beat of the same word in all eight tiles' ``bcast_in`` registers exactly four edges later, and no refine beat at any other time. It matches 2,048, 20,104 and 5,764 refine reads in the runs sustained, candidates and mixed_sizes, with the result latency unchanged at 21 cycles. Built with the depth set to 3 (``-GBROADCAST_STAGES=3``) every run fails, the first message being ``no refine beat in the bcast_in registers of tiles 11111111, 3 edges after the refine read of word 0``; with 5 it fails as well.
+
+Hand-off SDC
+------------
+
+``make handoff-sdc`` writes each level's constraints for modes ``func`` and ``shift`` beside its final views, and ``make check-handoff-sdc`` reads each file with the level's netlist, SPEF and Liberty views in a plain ``sta`` that never sources the sign-off helpers, and compares it with the source constraints read the sign-off way: worst slack and TNS per corner, clocks, endpoint counts, worst slack per clock pair and the slack at every port and endpoint, within 0.01 ps. Before the final tile existed, both were run by hand on the routed tile extracted as the final stage does (both modes equal, 34,237 figures; func setup -55.12, +73.45 and +125.02 ps at SS, TT and FF on that unrepaired database) and on a top placed in a scratch folder on the tile's interim views (both modes equal, 60,980 and 60,959 figures). The check fails on the tile's func file with one port's budget raised by 10 ps (``tests/cases/handoff_sdc_budget.sed``: ``differs: port_max bc_data[5] 35.17 against 25.17``) and on the shift file with a ``source`` line added (``tests/cases/handoff_sdc_source.sed``: ``line 4 is not an SDC command``).
+
+On the final tile of this build (runs/tile_route.rst, section ECO hold phases at their own margins), ``make build/gpm_tile/final/gpm_tile_func.sdc build/gpm_tile/final/gpm_tile_shift.sdc`` wrote both files and ``make check-handoff-sdc HANDOFF_SDC_LEVELS=gpm_tile`` passed: 34,237 figures equal in each mode (func: setup +4.56, +84.45 and +123.23 ps and hold +15.54, +8.14 and -1.18 ps at SS, TT and FF in the three-corner session, 15,243 endpoints). The top has no final database on this build machine, so its files were not written from one.
+
+Each file names one reference register for every corner, the one nearest the mean arrival at SS, TT and FF together, while sign-off picks the register afresh in each one-corner session. On the routed tile the two differ by up to 0.64 ps at SS and FF and 1.25 ps at TT, so the check compares three-corner sessions on both sides. In mode ``shift`` OpenSTA leaves the registers behind clock gates untimed (8,930 tile endpoints), as noted in the flow's check script; another timer will time them.

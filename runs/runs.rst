@@ -286,6 +286,16 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 after 9 iterations (34,378 after the first)
      - 577 slew misses at SS (2,610 before the round); port skew passes
      - array_route.rst
+   * - tile rebuilt, ECO hold phases at their own margins (``c5024f4``)
+     - tile
+     - final; SIGNOFF FAIL, 26 passed, failed: electrical
+     - +4.4 (sign-off)
+     - 0
+     - +1.0 at FF (sign-off)
+     - none
+     - 0 after the second ECO round's whole-block route
+     - 44,222 cells; slew 0.3354 ns at SS on one 71-load net (19 pins); 13.96 mW over the refine window
+     - tile_route.rst
 
 RTL freeze
 ----------

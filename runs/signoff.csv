@@ -16,17 +16,17 @@ gpm_array,synth_cells,32938
 gpm_array,timed_endpoints,57942
 gpm_array,wire_length_um,2.38272e+06
 gpm_tile,bench_cu64_cycles,775
-gpm_tile,bench_refine_end_ns,4935
-gpm_tile,bench_refine_start_ns,4694
-gpm_tile,cell_area_um2,6524.89
+gpm_tile,bench_refine_end_ns,4950.75
+gpm_tile,bench_refine_start_ns,4709.34
+gpm_tile,cell_area_um2,6539.39
 gpm_tile,core_area_um2,10014.7
 gpm_tile,die_area_um2,10461.1
 gpm_tile,excepted_endpoints,0
 gpm_tile,exceptions,2
-gpm_tile,hold_slack_ns,0.002551
+gpm_tile,hold_slack_ns,0.000975
 gpm_tile,period_ns,0.943
-gpm_tile,power_mw,14.5426
-gpm_tile,setup_slack_ns,0.006001
+gpm_tile,power_mw,13.9555
+gpm_tile,setup_slack_ns,0.004371
 gpm_tile,synth_cells,36025
 gpm_tile,timed_endpoints,29454
-gpm_tile,wire_length_um,344020
+gpm_tile,wire_length_um,344447

@@ -292,3 +292,42 @@ Against views written the former way from the same final database (scratch sessi
 Both values rose, so the former views were optimistic for setup wherever the top drives a tile input at more than the driving cell's slew, and for hold at every input. The top is placed and balanced on the new views from its placement on.
 
 ``signoff run signoff/gpm_tile.toml -j 4 --record`` on the rebuilt tile gave **SIGNOFF PASS gpm_tile**, 27 checks passed, with every figure as before (setup at SS +6.0 ps, hold +2.55 ps, 29,454 endpoints timed, 14.543 mW, 344,020 um of wire); runs/signoff.csv is unchanged by its record. Sign-off times the tile on its own netlist and parasitics, not on its views, so the change of views does not reach these figures; the top's sign-off reads the views.
+
+ECO hold phases at their own margins
+------------------------------------
+
+The ECO decided whether a hold phase repaired anything against half the clock-tree stage's margin (``hold_margin`` / 2, 2.5 ps at the tile), while its repair aims at the phase's own ``eco_hold_margin`` (10 ps at FF, 5 ps at SS). The second round of the previous build read +4.47 ps at FF and passed the database on unrepaired. Since commit ``c5024f4`` a hold phase repairs whenever its worst slack lies below its own ``eco_hold_margin``; at the top both figures are 5 ps, so its ECO decides as before.
+
+The build machine was replaced again, and the tile was built from an empty ``build/`` with ``make tile THREADS=8`` on commit ``c5024f4``. Synthesis, placement, tree and route gave the figures of the records above (the detailed router's 19,643 and 4,175 violations, +0.49 ps of setup and +1.89 ps of hold at global route), and the first ECO round repeated exactly (1,498 delay cells for +10.01 ps at FF, 393 swaps, 30 buffers). The second round now repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round, phase
+     - on the round's SPEF before
+     - repair
+     - after, by the phase's own timing
+   * - 2, hold at FF
+     - hold +4.47 ps, 8 electrical misses at FF
+     - 199 delay cells in three mend rounds (194, 5, 0 pins below 10 ps)
+     - hold +10.00 ps
+   * - 2, hold at SS
+     - hold +19.22 ps
+     - none needed
+     - 
+   * - 2, setup and electrical at SS
+     - setup -34.11 ps, 8 electrical misses (FF)
+     - 381 swaps; ``repair_design``: 14 buffers
+     - setup +15.02 ps, hold at SS +7.68 ps
+   * - 2, route
+     - 424 touched nets
+     - whole-block route, 0 violations (21,946, 4,854 and down to 0)
+     - 
+
+Stage times: route 4,463 s, ECO 10,313 s (both beside helper simulations and a CI run on the same 15 cores), final 102 s. The final stage's report (SS and FF loaded together) reads setup +4.56 ps and hold -1.18 ps at FF, on a scan-input path from a chain neighbour. The tile has 44,222 standard cells besides fill, 304 of them SLVT (0.7%).
+
+``signoff run signoff/gpm_tile.toml -j 4 --record`` on it gave **SIGNOFF FAIL gpm_tile**, 26 checks passed, failed: electrical (frozen, macros, antenna, rebuilt, levels, goals and record not applicable). Slack passes in both modes at every corner: setup +4.4 ps at SS (+6.0 ps on the previous build) and hold +1.0 ps at FF (+2.55 ps), so the round's 199 delay cells, placed for +10.00 ps on the round's extraction, did not raise hold once the whole block was routed again, and so do parasitics, lvs, drc, gatesim, power and ir. Electrical fails: slew 0.3354 ns at SS, 0.3406 ns at TT and 0.3583 ns at FF (at most 0.32 ns) at 19, 24 and 30 pins, all loads of one net, ``net2418``, which a ``BUFx10_ASAP7_75t_SL`` placement buffer (``place2418``) drives into 71 pins, most of them C1 inputs of OA222 cells. Its driver is already the fastest flavour, so a threshold swap cannot mend it; the second round's ``repair_design`` judged the net on the round's extraction with its 20% margin, and the whole-block route after it laid the net's wire anew. The miss stands in signoff/pending (``gpm_tile:electrical``). The fix that follows from it is a split of that net, with its route, in a scripted stage on the routed tile.
+
+Power is now counted over the refine window (runs/checks.rst, section Peak-power window): 13.96 mW, against 14.54 mW averaged over the whole sustained run on the previous build. The window that the specification names as the peak load therefore draws less in the tile than the run's average, which holds the coarse passes as well; the two builds differ by the round's 199 delay cells, and the coarse pass's own power was not measured.
+
+On the final database, ``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb`` passes (four-state reset, floorplan and scan targets, SLVT 0.7%, every chain shifts its pattern through in 3,544 cycles), ``make check-tile-bench`` passes (coarse end to survivors ready in 32 cycles), and the hand-off SDC of both modes is written and passes ``make check-handoff-sdc`` (runs/checks.rst, section Hand-off SDC).
