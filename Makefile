@@ -179,7 +179,7 @@ endif
 
 # Hand-off constraints, one file a mode beside the other views. Each is the level's own SDC as
 # read on the final layout, written out in plain SDC that a timer takes without the sign-off
-# helpers. The top's files are written with the tile's timing views, as its stages read them.
+# command's SDC procedures. The top's files are written with the tile's timing views, as its stages read them.
 handoff_modes := func shift
 define handoff_sdc_rules
 build/$(1)/final/handoff_sdc.sha256: build/$(1)/final/final.odb flow/handoff_sdc.tcl \

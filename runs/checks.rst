@@ -157,7 +157,7 @@ The bench may not look inside the design, so the four stages are a constant ther
 Hand-off SDC
 ------------
 
-``make handoff-sdc`` writes each level's constraints for modes ``func`` and ``shift`` beside its final views, and ``make check-handoff-sdc`` reads each file with the level's netlist, SPEF and Liberty views in a plain ``sta`` that never sources the sign-off helpers, and compares it with the source constraints read the sign-off way: worst slack and TNS per corner, clocks, endpoint counts, worst slack per clock pair and the slack at every port and endpoint, within 0.01 ps. Before the final tile existed, both were run by hand on the routed tile extracted as the final stage does (both modes equal, 34,237 figures; func setup -55.12, +73.45 and +125.02 ps at SS, TT and FF on that unrepaired database) and on a top placed in a scratch folder on the tile's interim views (both modes equal, 60,980 and 60,959 figures). The check fails on the tile's func file with one port's budget raised by 10 ps (``tests/cases/handoff_sdc_budget.sed``: ``differs: port_max bc_data[5] 35.17 against 25.17``) and on the shift file with a ``source`` line added (``tests/cases/handoff_sdc_source.sed``: ``line 4 is not an SDC command``).
+``make handoff-sdc`` writes each level's constraints for modes ``func`` and ``shift`` beside its final views, and ``make check-handoff-sdc`` reads each file with the level's netlist, SPEF and Liberty views in a plain ``sta`` that never sources the sign-off command's SDC procedures, and compares it with the source constraints read the sign-off way: worst slack and TNS per corner, clocks, endpoint counts, worst slack per clock pair and the slack at every port and endpoint, within 0.01 ps. Before the final tile existed, both were run by hand on the routed tile extracted as the final stage does (both modes equal, 34,237 figures; func setup -55.12, +73.45 and +125.02 ps at SS, TT and FF on that unrepaired database) and on a top placed in a scratch folder on the tile's interim views (both modes equal, 60,980 and 60,959 figures). The check fails on the tile's func file with one port's budget raised by 10 ps (``tests/cases/handoff_sdc_budget.sed``: ``differs: port_max bc_data[5] 35.17 against 25.17``) and on the shift file with a ``source`` line added (``tests/cases/handoff_sdc_source.sed``: ``line 4 is not an SDC command``).
 
 On the final tile of this build (runs/tile_route.rst, section ECO hold phases at their own margins), ``make build/gpm_tile/final/gpm_tile_func.sdc build/gpm_tile/final/gpm_tile_shift.sdc`` wrote both files and ``make check-handoff-sdc HANDOFF_SDC_LEVELS=gpm_tile`` passed: 34,237 figures equal in each mode (func: setup +4.56, +84.45 and +123.23 ps and hold +15.54, +8.14 and -1.18 ps at SS, TT and FF in the three-corner session, 15,243 endpoints). The top has no final database on this build machine, so its files were not written from one.
 

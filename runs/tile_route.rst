@@ -324,7 +324,7 @@ The build machine was replaced again, and the tile was built from an empty ``bui
      - whole-block route, 0 violations (21,946, 4,854 and down to 0)
      - 
 
-Stage times: route 4,463 s, ECO 10,313 s (both beside helper simulations and a CI run on the same 15 cores), final 102 s. The final stage's report (SS and FF loaded together) reads setup +4.56 ps and hold -1.18 ps at FF, on a scan-input path from a chain neighbour. The tile has 44,222 standard cells besides fill, 304 of them SLVT (0.7%).
+Stage times: route 4,463 s, ECO 10,313 s (both beside other simulations and a CI run on the same 15 cores), final 102 s. The final stage's report (SS and FF loaded together) reads setup +4.56 ps and hold -1.18 ps at FF, on a scan-input path from a chain neighbour. The tile has 44,222 standard cells besides fill, 304 of them SLVT (0.7%).
 
 ``signoff run signoff/gpm_tile.toml -j 4 --record`` on it gave **SIGNOFF FAIL gpm_tile**, 26 checks passed, failed: electrical (frozen, macros, antenna, rebuilt, levels, goals and record not applicable). Slack passes in both modes at every corner: setup +4.4 ps at SS (+6.0 ps on the previous build) and hold +1.0 ps at FF (+2.55 ps), so the round's 199 delay cells, placed for +10.00 ps on the round's extraction, did not raise hold once the whole block was routed again, and so do parasitics, lvs, drc, gatesim, power and ir. Electrical fails: slew 0.3354 ns at SS, 0.3406 ns at TT and 0.3583 ns at FF (at most 0.32 ns) at 19, 24 and 30 pins, all loads of one net, ``net2418``, which a ``BUFx10_ASAP7_75t_SL`` placement buffer (``place2418``) drives into 71 pins, most of them C1 inputs of OA222 cells. Its driver is already the fastest flavour, so a threshold swap cannot mend it; the second round's ``repair_design`` judged the net on the round's extraction with its 20% margin, and the whole-block route after it laid the net's wire anew. The miss stands in signoff/pending (``gpm_tile:electrical``). The fix that follows from it is a split of that net, with its route, in a scripted stage on the routed tile.
 

@@ -1,2 +1,2 @@
-# the mean-arrival helper read from the sign-off installation again
+# the mean-arrival procedures sourced from the sign-off installation again
 3a source /opt/signoff/sdc.tcl
