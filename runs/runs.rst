@@ -296,6 +296,16 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 after the second ECO round's whole-block route
      - 44,222 cells; slew 0.3354 ns at SS on one 71-load net (19 pins); 13.96 mW over the refine window
      - tile_route.rst
+   * - tile final stage with the driver of ``net2418`` moved to its loads (``dc39f91``, four attempts)
+     - tile
+     - final; failed on its own check, move taken off
+     - not timed
+     - not timed
+     - not timed
+     - none (global route of the moved nets beside the kept wires)
+     - 11 markers of the detailed router on the moved net after two passes (424 in all; 647 on the ECO's database before the move); DRT-1231 in a third pass
+     - the final stage writes the tile of ``c5024f4`` again, views byte for byte
+     - tile_route.rst
 
 RTL freeze
 ----------

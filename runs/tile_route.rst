@@ -331,3 +331,39 @@ Stage times: route 4,463 s, ECO 10,313 s (both beside other simulations and a CI
 Power is now counted over the refine window (runs/checks.rst, section Peak-power window): 13.96 mW, against 14.54 mW averaged over the whole sustained run on the previous build. The window that the specification names as the peak load therefore draws less in the tile than the run's average, which holds the coarse passes as well; the two builds differ by the round's 199 delay cells, and the coarse pass's own power was not measured.
 
 On the final database, ``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb`` passes (four-state reset, floorplan and scan targets, SLVT 0.7%, every chain shifts its pattern through in 3,544 cycles), ``make check-tile-bench`` passes (coarse end to survivors ready in 32 cycles), and the hand-off SDC of both modes is written and passes ``make check-handoff-sdc`` (runs/checks.rst, section Hand-off SDC).
+
+Driver move in the final stage
+------------------------------
+
+The tile of commit ``c5024f4`` failed sign-off on the slew of one net, ``net2418``: ``place2418`` (``BUFx10_ASAP7_75t_SL``) drives ``select_a[0]`` of the first refine unit into 71 pins, mostly C1 inputs of OA222 cells. A probe on the final database, with the final stage's SPEF and again with sign-off's SS SPEF (the same figures), read 0.046 ns of slew at the driver's output and 0.335 ns at the far loads at SS, with 25.4 fF of wire and 26 to 36 fF of pins on the net: the slew grows along the wire. The driver stood at (57.1, 9.7) um and every load lay between x = 67 and 92 um and y = 1 and 10 um, so the wire ran up to 35 um from a driver outside its loads' box.
+
+Commit ``dc39f91`` made the final stage (``flow/gpm_tile/eco.tcl``, sourced before extraction) move that buffer to the median of its load pins, legalize it with every other cell locked (to (78.084, 4.050) um, 0.7 um from the median), destroy the wires of its input and output nets and route them again beside the wires that stay, with fill removed first and placed again after the route.
+
+Four attempts at the route ran in the final stage itself, with ``make tile THREADS=8``; none gave a layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - guides kept on
+     - detailed router
+     - result
+   * - every net (a whole global route)
+     - ``-droute_end_iter 64``
+     - 511, then 424 markers, about 14 minutes a pass; stopped by hand
+   * - the two moved nets
+     - two passes
+     - 505, then 423 markers, 10 of them on ``net2418`` (a short to ``net4109`` and spacing on M2 and M3); the stage failed on its own check
+   * - the moved nets and the 2,453 nets whose guides cross their box, (56.4, 1.1) to (92.3, 12.0) um
+     - three passes
+     - 513, then 424; the third pass stopped with DRT-1231 (no access point) on the scan enable pin of ``g_lane[5].u_coarse_lane.product[64]`` at (64.7, 39.4) um, outside the box
+   * - the same
+     - two passes (``-droute_end_iter 1``)
+     - 513, then 424 markers, 11 of them on ``net2418``: the same short to ``net4109``, spacing on M2 and M3 to ``_05841_``, ``_05693_`` and VSS, and a cut spacing on V3; the stage failed on its own check
+
+The markers that the router reports are mostly not the move's: its own check (``drt::check_drc``) on the ECO's database, before any move and with fill removed, finds 647 markers (401 end-of-line keep-out, 93 metal spacing, 64 corner spacing, 61 end-of-line spacing, 28 minimum width; 332 on M2, 281 on M3), where the ECO's router had ended at none and sign-off's drc passes. Given every net's guides, the router tried to mend those as well. The stage therefore fails only on a marker that names a moved net or cell, and sign-off's drc judges the layout.
+
+Keeping the crossing nets' guides changed nothing at the moved net: the same markers stood after two passes as with the moved nets' guides alone, so the router left the wires around the new route in place. The markers lie between x = 82 and 88 um, among the loads.
+
+The driver list is therefore empty again (``set driver_moves {}``), the stage passes and writes the tile of commit ``c5024f4`` with its Liberty views and abstract byte for byte as before, and the slew miss stands in signoff/pending (``gpm_tile:electrical``). The script stays in the tree; naming ``place2418`` again makes the stage fail on the markers above. The next step is to move the driver in the ECO's last round, ahead of its whole-block route, so that the route lays the net and its neighbours together; that needs the ECO stage again (10,313 s on this machine).
+
+The first attempt shared the machine with the top's route stage. Beside its detailed router (16 GB), the top's detailed router (31 GB) was stopped by the kernel's out-of-memory killer at 12:41 UTC, in its second pass, so the top on this machine holds its floorplan, scan, placement and tree (``make array THREADS=11``) and no route.

@@ -1,16 +1,18 @@
 # Changes to the routed tile, applied by the final stage before extraction.
 #
 # Drivers moved to their loads. Each buffer named in driver_moves stands apart from the cells
-# that it drives, so that its net runs a long way on thin metal. It moves to the median of its
-# load pins and is legalized there with every other cell locked; its input and output nets lose
-# their wires and are routed again beside the wires that stay. Fill is placed again after the
-# route.
+# that it drives, so that its net runs a long way. It moves to the median of its load pins and
+# is legalized there with every other cell locked; its input and output nets lose their wires
+# and are routed again beside the wires that stay. Fill is placed again after the route.
 #   place2418 (BUFx10_ASAP7_75t_SL) drives select_a[0] of the first refine unit into 71 pins.
 #   The ECO's second round left it at (57.1, 9.7) um with every load between x = 67 and 92 um,
 #   and sign-off read 0.3354 ns of slew at SS, 0.3406 ns at TT and 0.3583 ns at FF at the far
-#   loads (at most 0.32 ns) behind 0.046 ns at the driver (runs/tile_route.rst, section Driver
-#   move in the final stage).
-set driver_moves {place2418}
+#   loads (at most 0.32 ns), where a probe on the same SPEF read 0.046 ns at the driver. Moved,
+#   its net kept 11 markers of the detailed router after two passes (a short to net4109 and
+#   spacing on M2, M3 and V3), and a third pass stopped with DRT-1231, so the list is empty and
+#   the miss stands (runs/tile_route.rst, section Driver move in the final stage). With
+#   place2418 named, the stage fails on those markers.
+set driver_moves {}
 
 proc driver_move_nets {block name} {
     set inst [$block findInst $name]

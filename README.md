@@ -6,7 +6,7 @@
 
 The picture is the final tile of commit `c5024f4` (125.4 x 83.4 um) from `runs/tile_route.rst`, section ECO hold phases at their own margins, cells coloured by unit as in `runs/gpm_tile_final.legend`: the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**Neither level is signed off.** The tile was built again from an empty build folder at commit `c5024f4`, whose ECO repairs a hold phase whenever its worst slack lies below the phase's own margin (10 ps at FF), and its power is now counted over the refine window. `signoff run signoff/gpm_tile.toml` on it gives **SIGNOFF FAIL gpm_tile**: slack passes at every corner in both modes (setup +4.4 ps at SS, hold +1.0 ps at FF), and electrical fails on one net of 71 loads, driven by a `BUFx10` in its fastest flavour, with slew 0.3354 ns at SS against 0.32 ns (runs/tile_route.rst, section ECO hold phases at their own margins). The tile built before that change (ECO of commit `da9f441`, from commit `ec973a0`, rebuilt at `1a03130` and `3c442b9` with the same figures) gave **SIGNOFF PASS gpm_tile** with 27 checks passed, setup +6.0 ps and hold +2.55 ps. Since commit `3c442b9` the tile's Liberty views hold their setup values at 150 ps of input slew and their hold values at 0 ps, with 150 ps as each data input's `max_transition`; against the former views, which took both at the driving cell's slew, the setup values rose by 24.9 ps on average at SS and the hold values by 10.0 ps (runs/tile_route.rst, section Views at two input slews). The top is not signed off, and it has not been built on the present build machine: the top's figures below come from the top built with the scripts of `dbd889d` on the tile of `3c442b9`, before the ECO's gate change (which leaves the top's own ECO deciding as before, since its gate and its margin are both 5 ps), before the power window moved onto the refine pass and before the hand-off SDC, and before the tile of `c5024f4`. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`), and its clock trunk to the tiles has a rule of double spacing (commit `3db6d1c`). The top was built again on the tile's two-slew views: placed and taken through its tree at `a151c6f` and routed at `ea494bc` (`make array THREADS=11`). Its route stage runs without slew repair, since that repair stopped the stage with a fault of the global router (GRT-0183); its ECO then swaps thresholds and ends with a patch round that moves clock leaves, adds hold cells and repairs slew on the extraction, and routes the whole top again (commits `5b07512` to `dbd889d`). That top, routed to 0 violations with every net wired, gives SIGNOFF FAIL with 25 checks passed (failed: levels, only because its pending row had nothing left to hold; open: slack, clocks, electrical, faults): setup -72.0 ps at 126 endpoints, hold -46.1 ps at FF, 577 slew misses at SS, port skew now met (runs/array_route.rst, section Patch round routed whole; runs/signoff.csv). The round cut the slew misses from 2,610 to 577 and met the port skew, but setup and hold came out worse than on the top before it (`c9d524f`, swaps only: -42.7 ps and -9.0 ps), because it judged its moves on the extraction of the route that its own whole route then replaced. The best routed top so far remains that of `3db6d1c` on the former views: setup -4.9 ps at one endpoint, hold -15.0 ps at FF, 703 slew misses at SS. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the patch round's top was built with the scripts of commit `dbd889d`, which are those of commit `280757f`, and the text describes those scripts and the records that follow them.
+**Neither level is signed off.** The tile was built again from an empty build folder at commit `c5024f4`, whose ECO repairs a hold phase whenever its worst slack lies below the phase's own margin (10 ps at FF), and its power is now counted over the refine window. `signoff run signoff/gpm_tile.toml` on it gives **SIGNOFF FAIL gpm_tile**: slack passes at every corner in both modes (setup +4.4 ps at SS, hold +1.0 ps at FF), and electrical fails on one net of 71 loads, driven by a `BUFx10` in its fastest flavour, with slew 0.3354 ns at SS against 0.32 ns (runs/tile_route.rst, section ECO hold phases at their own margins). A scripted move of that net's driver to its loads in the final stage (commit `dc39f91`) left markers of the detailed router on the net and is off, so the final stage writes the same tile (runs/tile_route.rst, section Driver move in the final stage). The tile built before that change (ECO of commit `da9f441`, from commit `ec973a0`, rebuilt at `1a03130` and `3c442b9` with the same figures) gave **SIGNOFF PASS gpm_tile** with 27 checks passed, setup +6.0 ps and hold +2.55 ps. Since commit `3c442b9` the tile's Liberty views hold their setup values at 150 ps of input slew and their hold values at 0 ps, with 150 ps as each data input's `max_transition`; against the former views, which took both at the driving cell's slew, the setup values rose by 24.9 ps on average at SS and the hold values by 10.0 ps (runs/tile_route.rst, section Views at two input slews). The top is not signed off, and it has not been built on the present build machine: the top's figures below come from the top built with the scripts of `dbd889d` on the tile of `3c442b9`, before the ECO's gate change (which leaves the top's own ECO deciding as before, since its gate and its margin are both 5 ps), before the power window moved onto the refine pass and before the hand-off SDC, and before the tile of `c5024f4`. Its RTL gained a register stage of the broadcast at the row's quarter points (commit `e28a353`), spread over the span of its tiles' pins (commit `1a03130`), and its clock trunk to the tiles has a rule of double spacing (commit `3db6d1c`). The top was built again on the tile's two-slew views: placed and taken through its tree at `a151c6f` and routed at `ea494bc` (`make array THREADS=11`). Its route stage runs without slew repair, since that repair stopped the stage with a fault of the global router (GRT-0183); its ECO then swaps thresholds and ends with a patch round that moves clock leaves, adds hold cells and repairs slew on the extraction, and routes the whole top again (commits `5b07512` to `dbd889d`). That top, routed to 0 violations with every net wired, gives SIGNOFF FAIL with 25 checks passed (failed: levels, only because its pending row had nothing left to hold; open: slack, clocks, electrical, faults): setup -72.0 ps at 126 endpoints, hold -46.1 ps at FF, 577 slew misses at SS, port skew now met (runs/array_route.rst, section Patch round routed whole; runs/signoff.csv). The round cut the slew misses from 2,610 to 577 and met the port skew, but setup and hold came out worse than on the top before it (`c9d524f`, swaps only: -42.7 ps and -9.0 ps), because it judged its moves on the extraction of the route that its own whole route then replaced. The best routed top so far remains that of `3db6d1c` on the former views: setup -4.9 ps at one endpoint, hold -15.0 ps at FF, 703 slew misses at SS. The SRAM's view is typical only, so every SRAM-related figure is an estimate. `make signoff` has not run to a verdict (see Open). Figures are from the commits named in each row; the patch round's top was built with the scripts of commit `dbd889d`, which are those of commit `280757f`, and the text describes those scripts and the records that follow them.
 
 ![final gpm_array, cells coloured by unit](runs/gpm_array_final.png)
 
@@ -37,19 +37,17 @@ The final top of the patch round, scripts of `dbd889d` (1,105.2 x 257.3 um, `mak
 
 RTL freeze was declared at commit `4e583cf`. The one RTL change since is the broadcast stage (`bcast_stage`, commit `e28a353`), made for the top's global-route report above, as the plan provides. RTL freeze now stands at commit `e28a353`: later RTL changes need a reason from a report, a review or a failing test.
 
-Closed in this landing:
-- the ECO's hold gate: a hold phase repairs whenever its worst slack lies below its own `eco_hold_margin` (commit `c5024f4`); on the tile's second round it now adds 199 delay cells for +10.00 ps at FF where it passed +4.47 ps on before, though sign-off after the whole-block route reads +1.0 ps (see Open)
-- the peak-power window lies on the refine pass: the sustained run takes the 256 cycles in which the tiles' `bcast_in` registers hold the sixth search's refine beats and fails when its window leaves them, `make check-result-latency` guards the four stages from the SRAM read to the tiles, and both levels' sign-off counts power over that window alone, where it took the whole run (runs/checks.rst, section Peak-power window)
-- hand-off SDC: `make handoff-sdc` writes each level's constraints for modes `func` and `shift` in plain SDC beside its final views, and `make check-handoff-sdc` shows them equal to the source constraints in a plain timer; both pass on the final tile (runs/checks.rst, section Hand-off SDC)
-- the plan, interface and integration notes: the side A rule, the built outline, the bump pattern's origin, and the timing at the ports that they left to guessing (measured by simulation of the RTL)
+Closed in this landing: nothing. The final stage of the tile gained a scripted driver move (`flow/gpm_tile/eco.tcl`, commit `dc39f91`) for the one net over the slew limit; its route left markers of the detailed router on that net in four attempts, so the move is off and the tile is the one of commit `c5024f4` (runs/tile_route.rst, section Driver move in the final stage).
 
-The landing before closed the patch round's route with every wire destroyed first (commit `dbd889d`, 0 violations with every net wired), the top's levels check and the port skew of the top's port registers.
+The landing before closed the ECO's hold gate (commit `c5024f4`: a hold phase repairs whenever its worst slack lies below its own `eco_hold_margin`; on the tile's second round it adds 199 delay cells for +10.00 ps at FF where it passed +4.47 ps on before, though sign-off after the whole-block route reads +1.0 ps), put the peak-power window on the refine pass (the sustained run takes the 256 cycles in which the tiles' `bcast_in` registers hold the sixth search's refine beats and fails when its window leaves them, `make check-result-latency` guards the four stages from the SRAM read to the tiles, and both levels' sign-off counts power over that window alone; runs/checks.rst, section Peak-power window), added the hand-off SDC (`make handoff-sdc` writes each level's constraints for modes `func` and `shift` in plain SDC beside its final views, and `make check-handoff-sdc` shows them equal to the source constraints in a plain timer; both pass on the final tile; runs/checks.rst, section Hand-off SDC), and corrected the plan, interface and integration notes (the side A rule, the built outline, the bump pattern's origin, and the timing at the ports, measured by simulation of the RTL).
+
+The landing before that closed the patch round's route with every wire destroyed first (commit `dbd889d`, 0 violations with every net wired), the top's levels check and the port skew of the top's port registers.
 
 Earlier landings closed the tile's sign-off on its GDS as written again by its final stage, the patch round's phases and two faults of its route (commits `5b07512` to `a0ac229`), the tile's views at two input slews (commit `3c442b9`), the slew repair of stitched scan nets before the top's tree (`a151c6f`), the trunk's clock offset (a double-spacing rule, `3db6d1c`), and passed the BIST gate check and the tile IR check on the final top of `577843c`.
 
 Open, each in signoff/pending with its figure:
-- the tile's slew: since the ECO's gate change, the second round's whole-block route leaves one 71-load net over the limit (0.3354 ns at SS) and hold at +1.0 ps in sign-off. Next: a split of that net, with its route, in a scripted stage on the routed tile
-- the top on this build machine: none of this landing's changes has reached the top, whose whole build (route stage 9,624 s and ECO with its patch round about 3.9 h on 11 threads, after the tile's own build of about 4.3 h here) is longer than a session on a new build machine; its power and IR on the refine window, `make check-ir-tiles` at 1.25 times that power, its hand-off SDC and a sign-off of both levels together wait for it
+- the tile's slew: since the ECO's gate change, the second round's whole-block route leaves one 71-load net over the limit (0.3354 ns at SS; its driver stood 10 um outside its loads' box) and hold at +1.0 ps in sign-off. Moving the driver to its loads in the final stage and routing its two nets again beside the wires that stay left 11 markers of the detailed router on the net (a short to `net4109`) in two passes, and a third pass stopped with DRT-1231. Next: the move ahead of the ECO's last whole-block route
+- the top on this build machine: none of the last two landings' changes has reached the top, which holds its floorplan, scan, placement and tree here (its route stage was stopped by the out-of-memory killer when it ran beside the tile's final stage), whose whole build (route stage 9,624 s and ECO with its patch round about 3.9 h on 11 threads, after the tile's own build of about 4.3 h here) is longer than a session on a new build machine; its power and IR on the refine window, `make check-ir-tiles` at 1.25 times that power, its hand-off SDC and a sign-off of both levels together wait for it
 - the top's timing, slew and clocks: the patch round's top reads setup -72.0 ps at SS (126 endpoints), hold -46.1 ps at FF (51, `clk` to `reg_clk`), 577 slew misses at SS and clock slew 81.8 ps at TT. The round judged its moves on the extraction of the route before it, and its whole route then laid every wire anew: `reg_clk`, aimed 11.4 ps after the `clk` registers at SS, lies 26.5 ps after them at SS and 39.3 ps at FF, and a slew buffer of the round that was sized for a net without wire drives 43.1 fF on the worst setup path. Next: a second round on this route, a route that destroys only the touched nets' wires, and buffers sized for their nets' wire (runs/array_route.rst)
 - the clock arrival window: 38.8 ps apart at SS and 39.3 ps at FF (at most 30), `reg_clk` late at both; at FF the tiles also lie 20.9 ps after the top's registers, since the trunk's delay grows less from FF to SS (1.66 times) than the register trees' (1.82 times), which a balance at one corner cannot meet at both
 - flat timing across the hierarchy: mode func reads setup -60.3 ps and hold -5.3 ps at SS, and hold -46.1 ps at FF; mode shift passes at SS and reads hold -11.9 ps at FF (runs/checks.rst); placed timing of the top (-44.1 ps, the core reset's buffer tree) and the end channels (12.096 um against 12 um)
