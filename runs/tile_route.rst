@@ -360,7 +360,7 @@ Four attempts at the route ran in the final stage itself, with ``make tile THREA
      - two passes (``-droute_end_iter 1``)
      - 513, then 424 markers, 11 of them on ``net2418``: the same short to ``net4109``, spacing on M2 and M3 to ``_05841_``, ``_05693_`` and VSS, and a cut spacing on V3; the stage failed on its own check
 
-The markers that the router reports are mostly not the move's: its own check (``drt::check_drc``) on the ECO's database, before any move and with fill removed, finds 647 markers (401 end-of-line keep-out, 93 metal spacing, 64 corner spacing, 61 end-of-line spacing, 28 minimum width; 332 on M2, 281 on M3), where the ECO's router had ended at none and sign-off's drc passes. Given every net's guides, the router tried to mend those as well. The stage therefore fails only on a marker that names a moved net or cell, and sign-off's drc judges the layout.
+The markers that the router reports are mostly not the move's: its own check (``drt::check_drc``) on the ECO's database, before any move and with fill removed, finds 647 markers (401 end-of-line keep-out, 93 metal spacing, 64 corner spacing, 61 end-of-line spacing, 28 minimum width; 332 on M2, 281 on M3), where the ECO's router had ended at none and sign-off's drc passes. The same check on the route stage's database, also with fill removed, finds 642, where that stage's router had ended at none too, so the markers come with the check of a written database and not with the ECO; their cause was not looked into. Given every net's guides, the router tried to mend those as well. The stage therefore fails only on a marker that names a moved net or cell, and sign-off's drc judges the layout.
 
 Keeping the crossing nets' guides changed nothing at the moved net: the same markers stood after two passes as with the moved nets' guides alone, so the router left the wires around the new route in place. The markers lie between x = 82 and 88 um, among the loads.
 
