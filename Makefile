@@ -116,7 +116,7 @@ build/$(1)/eco/eco.odb: build/$(1)/eco/inputs.sha256
 				$$(OPENROAD) flow/eco.tcl > $$(@D)/eco_$$$${phase}_$$$$round.log 2>&1 \
 				|| { tail -n 30 $$(@D)/eco_$$$${phase}_$$$$round.log; exit 1; }; \
 		done; \
-		DESIGN=$(1) $$(OPENROAD) flow/eco_route.tcl > $$(@D)/eco_route_$$$$round.log 2>&1 \
+		DESIGN=$(1) ECO_ROUND=$$$$round $$(OPENROAD) flow/eco_route.tcl > $$(@D)/eco_route_$$$$round.log 2>&1 \
 			|| { tail -n 30 $$(@D)/eco_route_$$$$round.log; exit 1; }; \
 		cp $$(@D)/eco.odb $$(@D)/eco_round$$$$round.odb; input=$$(@D)/eco_round$$$$round.odb; \
 		cat $$(@D)/touched_hold.txt $$(@D)/touched_hold_slow.txt $$(@D)/touched_setup.txt | grep -q . || break; \

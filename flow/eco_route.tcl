@@ -32,6 +32,71 @@ foreach name [dict keys $names] {
 }
 utl::report "ECO route: [llength $touched] touched nets"
 
+# Drivers moved to their loads ahead of the route. eco_driver_moves (the level's setup) maps a
+# round to the buffers that its route takes to the median of their load pins: each is legalized
+# there with every other cell locked, and since every wire is laid anew below, its nets route
+# like any other. A named cell must be a buffer with one input and one output net.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set moves {}
+if {[info exists eco_driver_moves] && [dict exists $eco_driver_moves $eco_round]} {
+    set moves [dict get $eco_driver_moves $eco_round]
+}
+if {[llength $moves]} {
+    set um [expr {double([$block getDbUnitsPerMicron])}]
+    remove_fillers
+    set moving {}
+    foreach name $moves {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { fail "ECO route: driver move: $name is not in the block" }
+        set inputs 0
+        set output NULL
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$iterm isOutputSignal]} {
+                if {$output ne "NULL"} { fail "ECO route: driver move: $name has more than one output net" }
+                set output $net
+            } elseif {[$iterm isInputSignal]} {
+                incr inputs
+            }
+        }
+        if {$inputs != 1 || $output eq "NULL"} { fail "ECO route: driver move: $name is not a buffer" }
+        set xs {}
+        set ys {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {![llength $xs]} { fail "ECO route: driver move: $name drives no pin" }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set middle [expr {[llength $xs] / 2}]
+        lassign [$inst getLocation] x0 y0
+        set master [$inst getMaster]
+        $inst setLocation [expr {[lindex $xs $middle] - [$master getWidth] / 2}] \
+            [expr {[lindex $ys $middle] - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        utl::report [format "ECO route: driver move: %s (%s) from (%.3f, %.3f) um; its %d loads span x %.3f to %.3f um, y %.3f to %.3f um" \
+            $name [$master getName] [expr {$x0 / $um}] [expr {$y0 / $um}] [llength $xs] \
+            [expr {[lindex $xs 0] / $um}] [expr {[lindex $xs end] / $um}] [expr {[lindex $ys 0] / $um}] [expr {[lindex $ys end] / $um}]]
+        dict set moving $name 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach name $moves {
+        lassign [[$block findInst $name] getLocation] x y
+        utl::report [format "ECO route: driver move: %s legalized at (%.3f, %.3f) um" $name [expr {$x / $um}] [expr {$y / $um}]]
+    }
+}
+
 proc drc_count {report} {
     if {![file exists $report]} { return -1 }
     set channel [open $report]
@@ -46,7 +111,7 @@ proc destroy_wires {nets} {
     }
 }
 
-if {[llength $touched]} {
+if {[llength $touched] || [llength $moves]} {
     set nets {}
     foreach net [$block getNets] {
         if {![$net isSpecial]} { lappend nets $net }

@@ -62,6 +62,13 @@ set eco_setup_margin 15
 # held one violation for 25 iterations; swaps keep the round's clean wires. Sizing in the first
 # round ran on a global route's parasitics, which read +13.7 ps where the extraction read -54.5.
 set eco_vt_round 1
+# Buffers that the route of a round moves to the median of their loads (flow/eco_route.tcl).
+# place2418 (BUFx10_ASAP7_75t_SL, the fastest flavour) drives select_a[0] of the first refine
+# unit into 71 pins between x = 67 and 92 um from (57.1, 9.7) um, where placement left it; after
+# the second round's route, sign-off read 0.3354 ns of slew at SS at its far loads (at most
+# 0.32 ns) where the driver's own pin read 0.046 ns. It moves in the last round's route, whose
+# wires the final stage keeps.
+set eco_driver_moves [dict create 2 {place2418}]
 
 # final
 # The timing views' setup and hold values are scalars, taken at one slew at each data input
