@@ -229,7 +229,7 @@ All of ``awready``, ``wready`` and ``arready`` are low while either reset is act
      - RO
      - results transferred with the error flag since the last core reset
 
-A read returns each register as it stands at the edge that accepts it. Every ``STATUS`` bit and counter follows the port event behind it within six ``clk`` cycles, so a read accepted at the sixth ``clk`` edge after the event or later sees it. The slowest is ``stream_error``, set five edges after an ``err_last`` that leaves a subblock missing. ``STATUS.stream_error`` set by the stream and cleared by ``error_clear`` in the same cycle stays set. ``bist_start`` and ``error_clear`` written together act together.
+A read returns each register as it stands at the edge that accepts it. Every ``STATUS`` bit and counter except ``searching`` follows the port event behind it within six ``clk`` cycles, so a read accepted at the sixth ``clk`` edge after the event or later sees it. ``searching`` is set six edges after the last beat of a CU that can move into search at once, so a read sees it from the seventh ``clk`` edge. The slowest of the others is ``stream_error``, set five edges after an ``err_last`` that leaves a subblock missing. ``STATUS.stream_error`` set by the stream and cleared by ``error_clear`` in the same cycle stays set. ``bist_start`` and ``error_clear`` written together act together.
 
 Memory BIST
 -----------

@@ -393,14 +393,14 @@ Tile
      - about 3,600 um2
    * - cells, first synthesis with one survivor (38,511 instances)
      - 5,077 um2
-   * - core at 52% starting utilization
+   * - core at 52% starting utilization, planned
      - 9,765 um2
-   * - core, three wide by two tall
+   * - core, three wide by two tall, planned
      - 121.77 x 80.19 um
-   * - die, with a margin of 1.08 um
-     - 123.93 x 82.35 um
-   * - rows of 0.27 um
-     - 297
+   * - core of the hardened tile, 301 rows of 0.27 um
+     - 123.228 x 81.27 um
+   * - die of the hardened tile, with a margin of 1.08 um
+     - 125.388 x 83.43 um
 
 The utilization is low because two wide buses cross the tile. The pass-through pins (513 each way) sit on the west and east edges at the same heights, on M4 and M6, so each bit crosses a channel in a straight line. Over the tile's height they use about one M4 track in five and one M6 track in four. The broadcast, survivor, control and scan pins (about 900) sit along the south edge on M3 and M5. The broadcast input register and the refine units are placed near the south edge, the survivor ranking and the coarse lanes above them, and the pass-through register in a horizontal band across the tile between its pins. The tile routes on M1 to M6 only.
 
