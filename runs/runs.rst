@@ -306,6 +306,16 @@ One row per run that decided something. Timing is at SS with the specification's
      - 11 markers of the detailed router on the moved net after two passes (424 in all; 647 on the ECO's database before the move); DRT-1231 in a third pass
      - the final stage writes the tile of ``c5024f4`` again, views byte for byte
      - tile_route.rst
+   * - tile rebuilt from its ECO, ``place2418`` moved ahead of the last round's route (``5cbabf7``)
+     - tile
+     - final; SIGNOFF PASS, 27 passed
+     - +3.2 (sign-off)
+     - 0
+     - +1.8 at FF (sign-off)
+     - none
+     - 0 after the second round's whole-block route (13 passes)
+     - 44,222 cells; no slew miss; 13.96 mW over the refine window
+     - tile_route.rst
 
 RTL freeze
 ----------

@@ -23,10 +23,10 @@ gpm_tile,core_area_um2,10014.7
 gpm_tile,die_area_um2,10461.1
 gpm_tile,excepted_endpoints,0
 gpm_tile,exceptions,2
-gpm_tile,hold_slack_ns,0.000975
+gpm_tile,hold_slack_ns,0.001849
 gpm_tile,period_ns,0.943
-gpm_tile,power_mw,13.9555
-gpm_tile,setup_slack_ns,0.004371
+gpm_tile,power_mw,13.9599
+gpm_tile,setup_slack_ns,0.003238
 gpm_tile,synth_cells,36025
 gpm_tile,timed_endpoints,29454
-gpm_tile,wire_length_um,344447
+gpm_tile,wire_length_um,344764

@@ -216,7 +216,7 @@ Both misses stand in signoff/pending (``gpm_tile:slack``, ``gpm_tile:electrical`
 The project's own checks on it pass: ``make checks-tile`` (four-state reset, 18 floorplan and scan targets passed with routed wires not inspected, SLVT 0.7%, every chain shifts its pattern through in 3,544 cycles) and ``make check-tile-bench`` (six runs, coarse end to survivors ready in 32 cycles).
 
 ECO with registers left alone and slew counted at FF
----------------------------------------------------
+----------------------------------------------------
 
 Commit ``da9f441`` changes the ECO in two ways. Setup swaps leave registers, latches and clock gates in their flavour, since each register also launches its chain neighbour's scan input on a path without logic. Electrical misses are counted in every phase at its own corner, and the FF count joins the SS count in the setup phase, where ``repair_design`` runs with its 20% margins. ``make tile THREADS=8`` ran the ECO and final stages again on the unchanged route stage:
 
@@ -367,3 +367,41 @@ Keeping the crossing nets' guides changed nothing at the moved net: the same mar
 The driver list is therefore empty again (``set driver_moves {}``), the stage passes and writes the tile of commit ``c5024f4`` with its Liberty views and abstract byte for byte as before, and the slew miss stands in signoff/pending (``gpm_tile:electrical``). The script stays in the tree; naming ``place2418`` again makes the stage fail on the markers above. The next step is to move the driver in the ECO's last round, ahead of its whole-block route, so that the route lays the net and its neighbours together; that needs the ECO stage again (10,313 s on this machine).
 
 The first attempt shared the machine with the top's route stage. Beside its detailed router (16 GB), the top's detailed router (31 GB) was stopped by the kernel's out-of-memory killer at 12:41 UTC, in its second pass, so the top on this machine holds its floorplan, scan, placement and tree (``make array THREADS=11``) and no route.
+
+Driver moved ahead of the ECO's last route
+------------------------------------------
+
+The move of ``place2418`` now runs in the ECO's last round, ahead of its whole-block route (commit ``5cbabf7``). ``eco_driver_moves`` in the tile's setup names the buffer for round 2, and ``flow/eco_route.tcl`` moves it to the median of its load pins and legalizes it with every other cell locked before it destroys every wire and routes the block again, so the net and its neighbours are laid out together. The final stage no longer moves anything, and its partial route is kept outside the build (``flow/retired/gpm_tile_final_driver_move.tcl``). Round 1 is unchanged, and the database that round 2's route starts from is byte for byte that of the previous build.
+
+The ECO's log::
+
+    ECO route: driver move: place2418 (BUFx10_ASAP7_75t_SL) from (57.078, 9.720) um; its 71 loads span x 66.519 to 92.277 um, y 1.215 to 10.395 um
+    ECO route: driver move: place2418 legalized at (78.084, 4.050) um
+
+Round 2's route ran for 96 minutes on 8 threads and reached 0 violations after 13 passes of the detailed router (22,235, 5,169, 4,384, 488 and down to 0); the ECO stage took 11,632 s in all. The same script run on 7 threads from a copy of round 2's input database wrote a byte-identical database. The final stage's report (SS and FF loaded together) reads setup +3.09 ps and hold -0.41 ps at FF, on a scan-input path from a chain neighbour (-1.18 ps on the previous build), and its electrical report is empty. The tile keeps its 44,222 standard cells, 304 of them SLVT (0.7%).
+
+``signoff run signoff/gpm_tile.toml -j 4 --record`` on it gave **SIGNOFF PASS gpm_tile**, 27 checks passed (frozen, macros, antenna, rebuilt, levels, goals and record not applicable), in about 36 minutes beside the top's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - tile of ``c5024f4``
+     - driver moved (``5cbabf7``)
+   * - setup at SS
+     - +4.4 ps
+     - +3.2 ps
+   * - hold at FF
+     - +1.0 ps
+     - +1.8 ps
+   * - slew misses at SS / TT / FF
+     - 19 / 24 / 30 (0.3354 ns at SS)
+     - 0 / 0 / 0
+   * - power over the refine window
+     - 13.96 mW
+     - 13.96 mW
+   * - verdict
+     - SIGNOFF FAIL, 26 passed
+     - SIGNOFF PASS, 27 passed
+
+On the final database, ``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb`` passes (floorplan targets 18 passed and 1 not checked, SLVT 0.7%, every chain of 1,763 or 1,764 flip-flops shifts its pattern through), ``make check-tile-bench`` passes (coarse end to survivors ready in 32 cycles), and ``make check-handoff-sdc`` passes on the hand-off SDC of both modes written from it (34,237 figures equal within 0.01 ps in each). Hold at FF stays thin: the second round's delay cells were placed for +10.00 ps on the round's extraction, and sign-off reads +1.8 ps after the whole-block route.
