@@ -316,6 +316,26 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 after the second round's whole-block route (13 passes)
      - 44,222 cells; no slew miss; 13.96 mW over the refine window
      - tile_route.rst
+   * - scratch top on interim tile views, global-route probe of its tree database: as built / margin of 30% after the tree / the same with scan flip-flops free to resize (``5cbabf7``)
+     - top
+     - global route (probe)
+     - -36.7 / -42.5 / -46.9 before repair, +0.08 / -0.03 / +4.55 after
+     - -1.857 / -2.493 / -2.718 before repair
+     - not timed
+     - none (the route stops on overflow)
+     - not routed in detail
+     - about 110,000 um2 (39%); 1,370 / 419 / 491 slew misses at SS on the global route, none on the placement estimate
+     - array_route.rst
+   * - scratch top on interim tile views, tree stage with ``cts_slew_margin`` 30, global-route probe
+     - top
+     - global route (probe)
+     - -37.6 before repair, +0.27 after
+     - -1.669 before repair
+     - not timed
+     - none (the route stops on overflow)
+     - not routed in detail
+     - 110,094 um2 (39%); 494 slew misses at SS on the global route (71 at register pins, 326 at long-wire repeaters)
+     - array_route.rst
 
 RTL freeze
 ----------

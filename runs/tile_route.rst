@@ -405,3 +405,8 @@ Round 2's route ran for 96 minutes on 8 threads and reached 0 violations after 1
      - SIGNOFF PASS, 27 passed
 
 On the final database, ``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb`` passes (floorplan targets 18 passed and 1 not checked, SLVT 0.7%, every chain of 1,763 or 1,764 flip-flops shifts its pattern through), ``make check-tile-bench`` passes (coarse end to survivors ready in 32 cycles), and ``make check-handoff-sdc`` passes on the hand-off SDC of both modes written from it (34,237 figures equal within 0.01 ps in each). Hold at FF stays thin: the second round's delay cells were placed for +10.00 ps on the round's extraction, and sign-off reads +1.8 ps after the whole-block route.
+
+Built again on a new build machine
+----------------------------------
+
+The build folder was lost with a change of build machine, and the tile was built again from an empty ``build/`` with ``make tile THREADS=8`` on the scripts of commit ``5cbabf7``. Every stage gave the figures of the section above: the route stage's global route read setup +0.49 ps and hold +1.89 ps, and its detailed router 19,643, 4,175, 3,308, 111, 1, 1 and 0 violations; the ECO's first round read hold -20.17 ps at FF and put in 1,498 delay cells in four passes, swapped 393 cells in the setup phase, and routed to 0 violations in 15 passes (22,216, 4,814, 4,205 and down); its second round read +4.47 ps at FF, put in 199 cells, moved ``place2418`` from (57.078, 9.720) to (78.084, 4.050) um, and routed to 0 violations in 13 passes (22,235, 5,169, 4,384, 488 and down). Stage times, partly beside a scratch build of the top on four threads: synthesis 57 s, floorplan 35 s, scan 34 s, placement 335 s, tree 288 s and route 4,149 s.

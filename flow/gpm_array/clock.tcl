@@ -8,8 +8,11 @@
 # input, of a broadcast stage register. The tile's placement has 10 such misses, which its later
 # stages mend; its placement script is left as it is, so that the signed-off tile is built again
 # unchanged.
+# The margin is for the nets that the global route lays far longer than their placed span: on a
+# scratch top the broadcast stages' and u_best_select's register outputs took 2.5 to 3 times it,
+# and 694 register pins missed slew at global route where the estimate showed none.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $cts_slew_margin -cap_margin $cts_slew_margin
 # The kit estimates clock wires at 51 ohm/um, while the tree is routed on M5 at about 19.
 set_wire_rc -clock -layer $cts_wire_layer
 

@@ -49,6 +49,8 @@ set sram_clock_buffer BUFx8_ASAP7_75t_R
 # stage read a gated register's clock 77 ps later than the route stage did and its neighbour on
 # the chain only 31 ps later, so a scan-in hold of +13.7 ps at SS became -35.3 ps.
 set cts_wire_layer M6
+# margin in percent of the repair before the tree (clock.tcl)
+set cts_slew_margin 30
 # the clock gates' flavour on the tree (flow/gpm_array/clock.tcl)
 set clock_gate_fast_cell ICGx1_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_R
