@@ -316,6 +316,16 @@ One row per run that decided something. Timing is at SS with the specification's
      - 0 after the second round's whole-block route (13 passes)
      - 44,222 cells; no slew miss; 13.96 mW over the refine window
      - tile_route.rst
+   * - tile built again from an empty folder on a new build machine (``5cbabf7``)
+     - tile
+     - final; SIGNOFF PASS, 27 passed
+     - +3.2 (sign-off)
+     - 0
+     - +1.8 at FF (sign-off)
+     - none
+     - 0 after the second round's whole-block route (13 passes)
+     - 44,222 cells; every figure as in the row above
+     - tile_route.rst
    * - scratch top on interim tile views, global-route probe of its tree database: as built / margin of 30% after the tree / the same with scan flip-flops free to resize (``5cbabf7``)
      - top
      - global route (probe)

@@ -410,3 +410,5 @@ Built again on a new build machine
 ----------------------------------
 
 The build folder was lost with a change of build machine, and the tile was built again from an empty ``build/`` with ``make tile THREADS=8`` on the scripts of commit ``5cbabf7``. Every stage gave the figures of the section above: the route stage's global route read setup +0.49 ps and hold +1.89 ps, and its detailed router 19,643, 4,175, 3,308, 111, 1, 1 and 0 violations; the ECO's first round read hold -20.17 ps at FF and put in 1,498 delay cells in four passes, swapped 393 cells in the setup phase, and routed to 0 violations in 15 passes (22,216, 4,814, 4,205 and down); its second round read +4.47 ps at FF, put in 199 cells, moved ``place2418`` from (57.078, 9.720) to (78.084, 4.050) um, and routed to 0 violations in 13 passes (22,235, 5,169, 4,384, 488 and down). Stage times, partly beside a scratch build of the top on four threads: synthesis 57 s, floorplan 35 s, scan 34 s, placement 335 s, tree 288 s and route 4,149 s.
+
+The ECO stage took 11,584 s and the final stage 153 s. The final stage's report (SS and FF loaded together) reads setup +3.09 ps and hold -0.41 ps at FF, and the tile keeps its 44,222 standard cells, 304 of them SLVT. On that final tile, ``make checks-tile TILE_CHECK_DB=build/gpm_tile/final/final.odb`` passes (3,544 shift cycles through the four chains), the hand-off SDC written again passes ``make check-handoff-sdc HANDOFF_SDC_LEVELS=gpm_tile`` (34,237 figures equal in each mode), and ``make runs/gpm_tile_final.png`` draws the same picture byte for byte. ``signoff run signoff/gpm_tile.toml -j 4 --record`` gives **SIGNOFF PASS gpm_tile** again, 27 checks passed, in about 53 minutes beside a CI run, with every figure as before (setup +3.2 ps, hold +1.8 ps, 13.96 mW, 29,454 endpoints, 344,760 um of wire), so runs/signoff.csv is unchanged by its record.

@@ -6,7 +6,7 @@
 
 The final tile of the scripts of commit `5cbabf7` (125.4 x 83.4 um, `make runs/gpm_tile_final.png`, legend in `runs/gpm_tile_final.legend`): the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The tile is signed off and the top is not.** The tile, built with the scripts of commit `5cbabf7` (`make tile THREADS=8`), gives **SIGNOFF PASS gpm_tile** with 27 checks passed (`signoff run signoff/gpm_tile.toml -j 4 --record`; runs/tile_route.rst, section Driver moved ahead of the ECO's last route). Tile figures below come from that run. The build folder was lost with a change of build machine, and the tile was built again from an empty folder with the same command, repeating the figures of every stage (runs/tile_route.rst, section Built again on a new build machine). The top has not been routed on that tile. Its latest figures, marked `dbd889d` below, come from the top built with the scripts of commit `dbd889d` on the tile of commit `3c442b9`, which gives SIGNOFF FAIL gpm_array with 25 checks passed: setup -72.0 ps at SS, hold -46.1 ps at FF and 577 slew misses at SS (runs/array_route.rst, section Patch round routed whole). The SRAM's view is typical only, so every SRAM-related figure is an estimate. The text describes the scripts of the commit that carries this README, whose only flow change since `5cbabf7` is the slew margin of the top's tree stage (runs/array_route.rst, section Slew margin before the tree).
+**The tile is signed off and the top is not.** The tile, built with the scripts of commit `5cbabf7` (`make tile THREADS=8`), gives **SIGNOFF PASS gpm_tile** with 27 checks passed (`signoff run signoff/gpm_tile.toml -j 4 --record`; runs/tile_route.rst, section Driver moved ahead of the ECO's last route). Tile figures below come from that run. The build folder was lost with a change of build machine, and the tile was built again from an empty folder with the same command, repeating the figures of every stage and SIGNOFF PASS gpm_tile with the same figures (runs/tile_route.rst, section Built again on a new build machine). The top has not been routed on that tile. Its latest figures, marked `dbd889d` below, come from the top built with the scripts of commit `dbd889d` on the tile of commit `3c442b9`, which gives SIGNOFF FAIL gpm_array with 25 checks passed: setup -72.0 ps at SS, hold -46.1 ps at FF and 577 slew misses at SS (runs/array_route.rst, section Patch round routed whole). The SRAM's view is typical only, so every SRAM-related figure is an estimate. The text describes the scripts of the commit that carries this README, whose only flow change since `5cbabf7` is the slew margin of the top's tree stage (runs/array_route.rst, section Slew margin before the tree).
 
 ![final gpm_array, cells coloured by unit](runs/gpm_array_final.png)
 
