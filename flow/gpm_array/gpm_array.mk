@@ -15,6 +15,7 @@ $(foreach stage,place cts route eco final,build/gpm_array/$(stage)/inputs.sha256
 
 build/gpm_array/floorplan/inputs.sha256: flow/gpm_array/pdn.tcl
 build/gpm_array/cts/inputs.sha256: flow/gpm_array/balance.tcl
+build/gpm_array/route/inputs.sha256 build/gpm_array/eco/inputs.sha256: flow/gpm_array/fastroute.tcl
 
 # The feed points file is committed, so that sign-off reads it without a layout run. It is
 # rewritten only when its content changes.

@@ -79,7 +79,14 @@ set fill_cells {}
 foreach suffix {R L SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$suffix }
 }
-set route_layer_adjustment 0.25
+# The global router's layer adjustment on the signal layers, set through the top's own script
+# (flow/gpm_array/fastroute.tcl). At the kit's 0.25 the route stage on the tree database of the
+# final tile views ended with GRT-0116 after 30 congestion iterations: ten gcell edges over by one
+# track, horizontal, in g_bcast_stage[0]'s registers and long-wire buffers below tile 2. At 0.22,
+# as the router proposed (GRT-0704), the same global route ends without overflow.
+set route_layer_adjustment 0.22
+set kit_fastroute_script $fastroute_script
+set fastroute_script flow/gpm_array/fastroute.tcl
 # The broadcast bus crosses the tile row from its launch registers to the end tiles. From the
 # same tree database, the worst setup slack at SS on global-route parasitics, before repair, was
 # -428.2 ps with the stock layer assignment and -87.1 ps with the one that weighs resistance.
