@@ -346,6 +346,46 @@ One row per run that decided something. Timing is at SS with the specification's
      - not routed in detail
      - 110,094 um2 (39%); 494 slew misses at SS on the global route (71 at register pins, 326 at long-wire repeaters)
      - array_route.rst
+   * - top on the final tile views (scripts of ``5cbf586``, tile of ``5cbabf7``), placement
+     - top
+     - placement
+     - -78.2 (ideal clock)
+     - -0.261
+     - +44.8
+     - 
+     - 
+     - 109,655 um2 (39%)
+     - array_route.rst
+   * - the same top, tree stage with ``cts_slew_margin`` 30
+     - top
+     - tree
+     - -0.23
+     - 
+     - +10.77 at SS, +9.72 at FF
+     - 
+     - 
+     - 110,591 um2 (39%); 2,621 margin buffers, 4,093 hold buffers at FF
+     - array_route.rst
+   * - the same top, route stage at the kit's layer adjustment (0.25)
+     - top
+     - global route, stopped (GRT-0116)
+     - not timed
+     - 
+     - 
+     - ten gcell edges over by one after 30 iterations
+     - not routed in detail
+     - 
+     - array_route.rst
+   * - global-route probes of that tree database at a layer adjustment of 0.22, the second with the route stage's ``repair_timing``
+     - top
+     - global route (probe)
+     - -59.25 before repair, +0.12 after
+     - -8.203 before repair, 0 after
+     - +7.16 at SS
+     - 0 (12 extra iterations; 43 min 42 s beside a second probe, 32 min 37 s alone)
+     - not routed in detail
+     - 2,475,559 um of wire; 432 slew, capacitance or fanout misses at SS with the held ports kept
+     - array_route.rst
 
 RTL freeze
 ----------

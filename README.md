@@ -6,7 +6,7 @@
 
 The final tile of the scripts of commit `5cbabf7` (125.4 x 83.4 um, `make runs/gpm_tile_final.png`, legend in `runs/gpm_tile_final.legend`): the broadcast input registers (red) along the south edge, the refine unit (green) above them, the coarse lanes (orange) and the survivor ranking (cyan) across the tile, and the pass-through registers (pink) at the west edge. Unnamed logic is blue. Grey lines are the M5 and M6 straps.
 
-**The tile is signed off and the top is not.** The tile, built with the scripts of commit `5cbabf7` (`make tile THREADS=8`), gives **SIGNOFF PASS gpm_tile** with 27 checks passed (`signoff run signoff/gpm_tile.toml -j 4 --record`; runs/tile_route.rst, section Driver moved ahead of the ECO's last route). Tile figures below come from that run. The build folder was lost with a change of build machine, and the tile was built again from an empty folder with the same command, repeating the figures of every stage and SIGNOFF PASS gpm_tile with the same figures (runs/tile_route.rst, section Built again on a new build machine). The top has not been routed on that tile. Its latest figures, marked `dbd889d` below, come from the top built with the scripts of commit `dbd889d` on the tile of commit `3c442b9`, which gives SIGNOFF FAIL gpm_array with 25 checks passed: setup -72.0 ps at SS, hold -46.1 ps at FF and 577 slew misses at SS (runs/array_route.rst, section Patch round routed whole). The SRAM's view is typical only, so every SRAM-related figure is an estimate. The text describes the scripts of the commit that carries this README, whose only flow change since `5cbabf7` is the slew margin of the top's tree stage (runs/array_route.rst, section Slew margin before the tree).
+**The tile is signed off and the top is not.** The tile, built with the scripts of commit `5cbabf7` (`make tile THREADS=8`), gives **SIGNOFF PASS gpm_tile** with 27 checks passed (`signoff run signoff/gpm_tile.toml -j 4 --record`; runs/tile_route.rst, section Driver moved ahead of the ECO's last route). Tile figures below come from that run. The build folder was lost with a change of build machine, and the tile was built again from an empty folder with the same command, repeating the figures of every stage and SIGNOFF PASS gpm_tile with the same figures (runs/tile_route.rst, section Built again on a new build machine). The top has not been routed on that tile: built on it with the scripts of commit `5cbf586` (`make array THREADS=11`), it was placed and taken through its tree (setup -0.23 ps and hold +10.77 ps at SS on the tree stage's estimate), and its route stage stopped at global route with ten gcell edges over by one track at the kit's layer adjustment (runs/array_route.rst, section Top on the final tile views, route stage stopped by congestion). Its latest routed figures, marked `dbd889d` below, come from the top built with the scripts of commit `dbd889d` on the tile of commit `3c442b9`, which gives SIGNOFF FAIL gpm_array with 25 checks passed: setup -72.0 ps at SS, hold -46.1 ps at FF and 577 slew misses at SS (runs/array_route.rst, section Patch round routed whole). The SRAM's view is typical only, so every SRAM-related figure is an estimate. The text describes the scripts of the commit that carries this README, whose only flow changes since `5cbabf7` are the slew margin of the top's tree stage (runs/array_route.rst, section Slew margin before the tree) and the top's global-route layer adjustment of 0.22 (section Top on the final tile views, route stage stopped by congestion).
 
 ![final gpm_array, cells coloured by unit](runs/gpm_array_final.png)
 
@@ -45,7 +45,7 @@ Closed:
 - on the top of the scripts of `dbd889d`: the route with every net wired (0 violations), the levels check, the port skew of the top's port registers, `make check-ir-tiles` (worst 1.887% over the whole sustained run), `make check-trunk-spacing`, `make check-bist-gates`, `make check-scan-array` and `make check-slvt-array`
 
 Open, each in signoff/pending with its figure:
-- the top on the present tile: it has not been built on the tile of `5cbabf7` on the present build machine, so its power and IR over the refine window, `make check-ir-tiles` at 1.25 times that power, its hand-off SDC and a sign-off of both levels together wait for it. Its whole build (place and tree about 35 minutes, route stage 9,624 s, ECO with its patch round about 3.9 h on 11 threads) is longer than a session here, and its detailed router (31 GB) cannot run beside the tile's (16 GB) on this machine's 47 GB
+- the top on the present tile: its build on the tile of `5cbabf7` reached its tree and stopped at global route (GRT-0116, ten gcell edges over by one track in `g_bcast_stage[0]`'s register cluster below tile 2, at the kit's layer adjustment of 0.25). The top's setup now takes 0.22, at which a probe of the same tree database routes globally without overflow and the route stage's setup repair leaves +0.12 ps at SS; the route stage (about three hours on 11 threads), the ECO, the final stage and sign-off have not run on it. So its power and IR over the refine window, `make check-ir-tiles` at 1.25 times that power, its hand-off SDC and a sign-off of both levels together still wait, and its detailed router (31 GB) cannot run beside the tile's (16 GB) on this machine's 47 GB
 - the top's timing, slew and clocks (top of `dbd889d`): setup -72.0 ps at SS (126 endpoints), hold -46.1 ps at FF (51, `clk` to `reg_clk`), 577 slew misses at SS and clock slew 81.8 ps at TT. The patch round judges its moves on the extraction of the route before it, and its whole route then lays every wire anew, so `reg_clk`, aimed 11.4 ps after the `clk` registers at SS, lies 26.5 ps after them, and a slew buffer sized for a net without wire drives 43.1 fF on the worst setup path (runs/array_route.rst)
 - the clock arrival window: 38.8 ps apart at SS and 39.3 ps at FF (at most 30), `reg_clk` late at both. At FF the tiles also lie 20.9 ps after the top's registers, because the trunk's delay grows less from FF to SS (1.66 times) than the register trees' (1.82 times)
 - flat timing across the hierarchy: mode func reads setup -60.3 ps and hold -5.3 ps at SS and hold -46.1 ps at FF, and mode shift reads hold -11.9 ps at FF (runs/checks.rst)
@@ -62,6 +62,7 @@ Weaknesses known and not yet addressed:
 - synthesis merges the two broadcast stages' `bc_valid` registers, so one register at the centre drives `bc_valid` of all eight tiles (flat timing of the top of `577843c` read -10.3 ps of hold at FF from it into tile 3)
 - the result latency check finds the last refine read at the SRAMs' pins and assumes that the refine pass reads every coarse word again in order
 - the top's long-wire repeaters (`BUFx16f`, one every 100 um of the broadcast) drive nets that the global route lays at about three times their placed span, so their inputs miss the slew limit there while the placement estimate shows nothing; the tree stage's slew margin does not reach them (267 of 419 misses at global route in a scratch top on interim tile views, runs/array_route.rst, section Slew margin before the tree)
+- the top's global route takes a layer adjustment of 0.22 where the kit takes 0.25, which leaves the detailed router less room on every signal layer; the detailed route at 0.22 has not run
 - the trunk spacing check reads no shape inside a cell or macro and no corner-to-corner distance
 - the trunk's tap buffer `clktrunk_tap` drives nothing in the final top, since the balance (`flow/gpm_array/balance.tcl`) moved the register tree's root past it onto the trunk's centre net; the balance sets the SRAMs' clock lead and the top's aim against the tiles on the placement estimate, corrected by one earlier extraction (`tile_lead_ps`)
 - the tile's Liberty views hold scalar setup values at 150 ps of input slew and hold values at 0 ps, pessimistic wherever the top's slew lies between, and rest on the top keeping each tile input within 150 ps (the views' `max_transition`). Their clock insertion is a scalar taken with the clock pin undriven
