@@ -191,6 +191,8 @@ def lef_files(tile_lef):
 def trunk_rule():
     import tkinter
     tcl = tkinter.Tcl()
+    # the level's setup reads the platform's settings, as the flow sources them
+    tcl.eval("source flow/lib/platform.tcl")
     tcl.eval("source flow/gpm_array/setup.tcl")
     return tcl.getvar("trunk_ndr")
 
