@@ -140,6 +140,19 @@ On the final top of the patch round routed whole (runs/array_route.rst, section 
 - ``make check-scan-array ARRAY_SCAN_DB=build/gpm_array/final/final.odb`` passes: every chain shifts its pattern through.
 - ``make check-slvt-array ARRAY_CHECK_DB=build/gpm_array/final/final.odb`` passes: 5.1% (3,278 SLVT of 64,582 standard cells).
 
+On the final top of the tile's final views
+------------------------------------------
+
+On the final top of the scripts of commit ``e63af67`` on the tile of ``5cbabf7`` (runs/array_route.rst, section Top on the final tile views, routed), beside and after its sign-off run, each with ``eco_patch_gpm_array=`` on make's command line as in the build:
+
+- ``make check-clock-window`` fails. At SS the register means lie from 806.4 ps (tile 6) to 841.0 ps (the top's ``clk`` registers), 34.6 ps apart (at most 30): the tiles' registers 22.5 ps and the 44 ``reg_clk`` registers 24.8 ps before the ``clk`` registers; 8 SRAM clock pins lie after the top's registers. At FF the means lie 17.0 ps apart, within the window, and 3 SRAM clock pins lie after the top's registers.
+- ``make check-flat-timing`` fails. Mode func: at SS setup WNS -8.8 ps (TNS -21.7 ps; top to tile, ``g_bcast_stage[0]`` ``bc_data[256]`` into tile 3) and hold -2.0 ps; at FF setup +209.7 ps and hold -11.5 ps (TNS -816.9 ps, inside the top, as in sign-off), with -5.5 ps from the port ``ref_in_data[290]`` into tile 0. Mode shift: hold -2.3 ps at SS and -17.4 ps at FF (TNS -4,924.7 ps), the worst from ``ref_in_data`` into tile 0. Hold inside each tile reads the same flat as alone. Sign-off reads setup -26.0 ps on the tile's view at 150 ps of input slew, and no miss at the ``ref_in_data`` pins, which it times against its port budgets.
+- ``make check-ir-tiles`` passes at 1.25 times the power of the refine window: worst 1.936% of the supply (VDD at tile 5: 1.382% at the top, 0.553% inside the tile), at most 3.00%.
+- ``make check-trunk-spacing`` passes: 18 nets with the rule, worst 0.050 um on M4 against 0.048 um, none closer. It first stopped on reading the top's setup, which now reads the platform's global-route script; it now sources the platform's settings first.
+- ``make check-bist-gates`` passes: STATUS 0x60 on good SRAMs; 0x20 and BIST_RESULT 0x055a0020 for SRAM 5 word 90 bit 77 stuck at 1.
+- ``make check-scan-array ARRAY_CHECK_DB=build/gpm_array/final/final.odb`` passes: 8 chains, 28,240 shift cycles, every chain shifts its pattern through.
+- ``make check-slvt-array ARRAY_CHECK_DB=build/gpm_array/final/final.odb`` passes: 3.5% (2,221 SLVT of 63,529 standard cells).
+
 Peak-power window
 -----------------
 
@@ -152,6 +165,8 @@ The sustained run of the top bench sets the peak-power window on the refine pass
 
 The former window therefore began 16.5 cycles before the first refine beat reached a tile. Sign-off counted neither window: the configurations set no ``[power]`` window, so both levels' power was the average over the whole sustained run. Both now name ``refine_start_ns`` and ``refine_end_ns``. ``signoff run`` of each level with ``--only lock,design,bench,coverage,mutants`` passes on the RTL: 12 bench runs, lines 100% at both levels, branches 99.6% (top) and 100% (tile), mutants 30 of 30 at both, 18 of 20 (top) and 20 of 20 (tile) in control.
 
+On the final layouts, sign-off counts the tile at 13.96 mW over this window (4,709.34 to 4,950.75 ns) and the top with its eight tiles at 237.67 mW (an estimate: the SRAMs count at the specification's 3 mW each), and ``make check-ir-tiles`` takes 1.25 times the top's figure: worst 1.936% of the supply in a tile instance (section On the final top of the tile's final views).
+
 The bench may not look inside the design, so the four stages are a constant there. ``make check-result-latency`` guards it: its bench looks inside each tile and requires every refine read at the SRAM pins to stand as a refine beat of the same word in all eight tiles' ``bcast_in`` registers exactly four edges later, and no refine beat at any other time. It matches 2,048, 20,104 and 5,764 refine reads in the runs sustained, candidates and mixed_sizes, with the result latency unchanged at 21 cycles. Built with the depth set to 3 (``-GBROADCAST_STAGES=3``) every run fails, the first message being ``no refine beat in the bcast_in registers of tiles 11111111, 3 edges after the refine read of word 0``; with 5 it fails as well.
 
 Hand-off SDC
@@ -159,6 +174,6 @@ Hand-off SDC
 
 ``make handoff-sdc`` writes each level's constraints for modes ``func`` and ``shift`` beside its final views, and ``make check-handoff-sdc`` reads each file with the level's netlist, SPEF and Liberty views in a plain ``sta`` that never sources the sign-off command's SDC procedures, and compares it with the source constraints read the sign-off way: worst slack and TNS per corner, clocks, endpoint counts, worst slack per clock pair and the slack at every port and endpoint, within 0.01 ps. Before the final tile existed, both were run by hand on the routed tile extracted as the final stage does (both modes equal, 34,237 figures; func setup -55.12, +73.45 and +125.02 ps at SS, TT and FF on that unrepaired database) and on a top placed in a scratch folder on the tile's interim views (both modes equal, 60,980 and 60,959 figures). The check fails on the tile's func file with one port's budget raised by 10 ps (``tests/cases/handoff_sdc_budget.sed``: ``differs: port_max bc_data[5] 35.17 against 25.17``) and on the shift file with a ``source`` line added (``tests/cases/handoff_sdc_source.sed``: ``line 4 is not an SDC command``).
 
-On the final tile of this build (runs/tile_route.rst, section ECO hold phases at their own margins), ``make build/gpm_tile/final/gpm_tile_func.sdc build/gpm_tile/final/gpm_tile_shift.sdc`` wrote both files and ``make check-handoff-sdc HANDOFF_SDC_LEVELS=gpm_tile`` passed: 34,237 figures equal in each mode (func: setup +4.56, +84.45 and +123.23 ps and hold +15.54, +8.14 and -1.18 ps at SS, TT and FF in the three-corner session, 15,243 endpoints). The top has no final database on this build machine, so its files were not written from one.
+On the final tile of this build (runs/tile_route.rst, section ECO hold phases at their own margins), ``make build/gpm_tile/final/gpm_tile_func.sdc build/gpm_tile/final/gpm_tile_shift.sdc`` wrote both files and ``make check-handoff-sdc HANDOFF_SDC_LEVELS=gpm_tile`` passed: 34,237 figures equal in each mode (func: setup +4.56, +84.45 and +123.23 ps and hold +15.54, +8.14 and -1.18 ps at SS, TT and FF in the three-corner session, 15,243 endpoints). On the final top of the scripts of commit ``e63af67`` (section On the final top of the tile's final views), ``make handoff-sdc eco_patch_gpm_array=`` wrote ``gpm_array_func.sdc`` and ``gpm_array_shift.sdc`` (152 s), and ``make check-handoff-sdc HANDOFF_SDC_LEVELS=gpm_array eco_patch_gpm_array=`` passed: 62,312 figures equal in mode func and 62,291 in mode shift.
 
 Each file names one reference register for every corner, the one nearest the mean arrival at SS, TT and FF together, while sign-off picks the register afresh in each one-corner session. On the routed tile the two differ by up to 0.64 ps at SS and FF and 1.25 ps at TT, so the check compares three-corner sessions on both sides. In mode ``shift`` OpenSTA leaves the registers behind clock gates untimed (8,930 tile endpoints), as noted in the flow's check script; another timer will time them.

@@ -386,6 +386,16 @@ One row per run that decided something. Timing is at SS with the specification's
      - not routed in detail
      - 2,475,559 um of wire; 432 slew, capacitance or fanout misses at SS with the held ports kept
      - array_route.rst
+   * - the top on the final tile views, route stage at 0.22, ECO in swap mode, final (scripts of ``e63af67``)
+     - top
+     - final, signed off OPEN
+     - -26.0 (sign-off; -148.19 on the ECO's extraction before its swaps)
+     - -0.067
+     - -11.5 at FF
+     - 0
+     - 0 (11 iterations, 2 h 32 min); drc, routing, lvs pass
+     - 110,591 um2 (39%); 1,426 swaps; 778 slew misses at SS; 237.67 mW (estimate)
+     - array_route.rst
 
 RTL freeze
 ----------
